@@ -1,0 +1,410 @@
+Texture L1 cache microarchitecture
+==================================
+
+This manual gives the unit partitioning, the signals between units and the
+rules that each unit implements. The block plan in the Plan document gives
+the external view, the floorplan and the budgets. Where this manual refines
+the plan, the refinement is listed in the last section.
+
+Cycle numbers count from the accept cycle of a quad (cycle 0). Cycle N ends
+with the clock edge that registers its results. All logic is clocked by the
+rising edge. Every register uses a synchronous reset, or none.
+
+Units
+-----
+
+==========================  ===========================================================
+module                      function
+==========================  ===========================================================
+``tl1_top``                 top level: hub, return stage, four partitions, control port
+``tl1_reset_sync``          reset synchronizer with an early hold output
+``tl1_clock_gate``          wrapper of ICGx1_ASAP7_75t_R
+``tl1_tag_sram``            wrapper of fakeram7_64x28
+``tl1_data_sram``           wrapper of fakeram_256x128
+``tl1_admit``               req_ready, ingress queues, replay issue, select schedule
+``tl1_tag_stage``           select, tag SRAMs, compare, victim bits, enter register, tag writes
+``tl1_miss_table``          16-entry miss table, miss port, fill tracking, credits
+``tl1_slot_table``          slots, conflict and age matrices, arbiter, fill write choice
+``tl1_return_stage``        merging of slot lanes and the ret_* outputs
+``tl1_core_ctrl``           core-domain counters, invalidate, tag clear after reset
+``tl1_ctrl_regs``           AXI4-Lite slave and control registers (ctrl_clk)
+``tl1_bank_group``          partition: slot mirror, fill buffer, banks, crossbar, lanes
+==========================  ===========================================================
+
+The partition may be divided into further modules (``tl1_slot_mirror``,
+``tl1_fill_buffer``, ``tl1_texel_xbar``) by its author.
+
+Common encodings
+----------------
+
+A line slot is ``{bank[1:0], set[5:0], way}`` (9 bits), where ``bank`` is
+``line_addr[1:0]`` and ``set`` is ``line_addr[7:2]``. The tag is
+``line_addr[31:8]``. A tag SRAM word is ``{3'b000, valid, tag[23:0]}``.
+
+A texel field names one texel that a slot reads in one partition. It is 14
+bits, packed as ``{valid, bank[1:0], macro, row[7:0], word[1:0]}`` with valid
+in bit 13. For the texel select ``{valid, line_sel[1:0], j[1:0], i[1:0]}`` of
+a line whose slot is ``{b, s, w}``:
+
+* bank = ``{j[1], b[0]}``
+* macro = ``j[0]``
+* row = ``{s, w, b[1]}``
+* word = ``i``
+
+A slot's partition fields for partition q are the four texel fields of
+pixels 0 to 3, pixel x at bits ``x*14 +: 14`` (56 bits). Texel (x, q) of a
+quad has the index ``x*4+q`` in 16-bit texel masks.
+
+The lanes of a partition are 16 words of 32 bits: port p, pixel x at bits
+``(p*4+x)*32 +: 32`` of the 512-bit lane vector.
+
+Partition interface
+-------------------
+
+``tl1_bank_group`` has these ports. The hub drives every input from a
+register, and the partition registers every input except the mirror write
+port, which writes the mirror directly at the end of cycle 4.
+
+=====================  =====  =====  ==================================================
+port                   dir    bits   use
+=====================  =====  =====  ==================================================
+clk                    in     1      core clock
+rst                    in     1      synchronous reset, active high, from the top
+mirror_wr_valid        in     1      write a slot's fields into the mirror
+mirror_wr_slot         in     3      slot index
+mirror_wr_fields       in     56     the partition fields of that slot
+grant_valid            in     4      per port: a slot of this port was granted
+grant_slot             in     12     per port: the granted slot, port p at 3*p
+fill_wr_valid          in     1      write a buffered beat into one macro
+fill_wr_entry          in     3      fill buffer entry
+fill_wr_bank           in     2      bank
+fill_wr_macro          in     1      macro of the bank
+fill_wr_row            in     8      row
+fill_valid             in     1      a fill beat is on fill_data
+fill_data              in     128    this partition's slice of the beat
+lanes                  out    512    lane register
+scan_en                in     1      scan shift enable, also every clock gate's test enable
+scan_in                in     6      scan chain inputs
+scan_out               out    6      scan chain outputs, tied low in the RTL
+=====================  =====  =====  ==================================================
+
+Timing inside the partition:
+
+* cycle 5: grant and fill-write inputs are registered.
+* cycle 6: for each port p with grant_valid, the mirror entry of its slot is
+  read. Each bank takes its row from the granted texels that name it (the
+  arbiter guarantees one row per bank) or from the fill write, which never
+  shares a bank with a granted texel. A macro's ce_in is high exactly when a
+  granted texel names it or the fill write names it; we_in only for the fill
+  write, whose data is the fill buffer entry fill_wr_entry. Per lane, the
+  texel field (valid, bank, macro, word) is registered as the crossbar
+  select, valid only when its port was granted.
+* cycle 7: each lane takes word ``word`` of the read data of macro
+  ``{bank, macro}``, or zero when its select is not valid, into the lane
+  register. The lane register of port p loads only when port p's select
+  registers were loaded in cycle 6.
+
+The fill buffer holds eight 128-bit entries written in order on fill_valid,
+from entry 0 after reset. The hub keeps the matching read order.
+
+Macro numbering in a partition: macro ``{bank, macro}`` is instance
+``u_bank{bank}_m{macro}`` of ``tl1_data_sram``.
+
+Hub
+---
+
+Admission and ingress queues (tl1_admit)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port has an ingress queue of three entries. An entry holds the quad as
+accepted (line addresses, line valid bits, texel selects) and two progress
+masks, ``line_done[3:0]`` and ``texel_done[15:0]``, both zero on accept. An
+entry leaves the queue only when its final pass enters a slot. The queue
+depth covers the quad that compare sends back and the two quads of its
+port that can be accepted behind it before req_ready falls.
+
+``req_ready`` is a register. In each cycle t it is computed for cycle t+1 and
+given to at most one port, the next in round-robin order after the last
+chosen port among the ports whose req_valid is high in cycle t, when all of
+these hold:
+
+* the port is enabled, the core domain is out of reset and its tag clear has
+  ended, no invalidate is pending or running, and no select bubble is asked
+  for,
+* the port's queue will have a free entry in cycle t+1 and the port is not
+  replaying. A port replays from the cycle in which compare sends one of its
+  quads back until its queue is empty; every quad in its queue is then
+  issued to select again, one at a time, in order,
+* at least one slot is free counting, as one slot each, the quads in select,
+  compare and enter and the quad accepted in cycle t,
+* the select stage is free in cycle t+2. The quad accepted in cycle t (seen
+  at the pins) occupies select from cycle t+1 for as many cycles as it needs
+  lookups; a replay issued for cycle t+1 occupies it then.
+
+So a quad accepted in cycle t is always in select in cycle t+1 and never
+waits in its queue.
+
+The select stage takes, in each cycle, exactly one of: the next lookup round
+of the quad already in select, the quad accepted in the previous cycle, or a
+replay. A replay is the head entry of a replaying port. It is planned one
+cycle ahead: when the admission logic decides in cycle t that a replay will
+take select in cycle t+2, it gives no req_ready for cycle t+1. Replays are
+issued only while no quad of their port is in select or compare, and in
+round-robin order over the replaying ports. A replay is planned in any cycle
+in which no port would be given req_ready, and at least once every eight
+cycles while a port replays, so that replays are not starved.
+
+The number of lookup rounds of a quad is the largest number of distinct sets
+among its not-yet-done valid lines in any one tag bank. Lines of one bank
+and set share a lookup.
+
+Tag stage (tl1_tag_stage)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Select (cycle 1, one cycle per round). Both ways of a tag bank are read in
+each round that has a line in that bank; the SRAM address is the line's set.
+Tags read in earlier rounds are captured into registers; the compare cycle
+uses the SRAM output directly for the last round.
+
+Compare (the cycle after the last round). For each valid line that is not
+done:
+
+1. Duplicate lines: a line whose address equals an earlier valid line of
+   the same quad takes that line's result and allocates nothing.
+2. Effective tag of way w: a miss table entry with line slot {b, s, w} whose
+   tag has not yet been written to the SRAM gives its tag with valid set;
+   otherwise the SRAM word.
+3. A hit in way w gives line slot {b, s, w}. If a valid miss table entry
+   holds that line slot, the line waits on that entry.
+4. A miss looks for a victim among the ways of its set that are not
+   referenced by an occupied slot, a valid miss table entry, the quad in
+   enter, a hit of any line of this quad, or an allocation of an earlier
+   line of this quad. With both ways free the set's round-robin victim bit
+   picks the way and then toggles. Allocation also needs a free miss table
+   entry. A line that finds no victim or no entry is deferred.
+5. Texels: a valid texel whose line is not valid is done and returns zero.
+   A texel of a resolved line is taken, in pixel order per partition, unless
+   an earlier taken texel of the same partition uses the same bank at
+   another row; such a texel is deferred.
+
+The pass enters one slot holding the taken texels and waiting on the
+misses and pending lines of the lines it resolved. The slot's last flag is
+set when no texel and no line of the quad remains. A pass that resolves
+nothing and takes nothing is sent back without a slot. When anything
+remains, the quad is sent back to its queue with updated done masks
+(deferral), and the quad of the same port that is in select in that cycle is
+squashed.
+
+A quad in compare also drops from its wait mask the entries whose last fill
+beat is written in that cycle (``wait_clear``), and so does the quad in
+enter.
+
+Compare counts each resolved line once per pass: as a miss if it allocated
+an entry, else as a hit.
+
+Enter (the cycle after compare). The enter register holds the slot. The slot
+table writes it into the lowest free slot, and the tag stage registers the
+four partitions' fields with that slot index as the mirror write of cycle 4.
+
+Tag writes. An allocation's tag is written to the SRAM of its bank and way
+in a later cycle in which select does not read that bank. Tag writes and
+select share the single port of each SRAM. When an allocation has waited
+four cycles for its tag write, the tag stage asks for a select bubble.
+The miss table entry keeps the tag until it is written; the last fill beat
+of a line is not written before its tag.
+
+Miss table (tl1_miss_table)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sixteen entries, allocated in order, each with its line slot, line address
+and a tag-pending flag. Misses leave on the miss port in allocation order,
+from a registered miss_valid and miss_line_addr. Fills arrive in the same
+order, four beats a line, beat k carrying slice row j = k. The miss table
+keeps, parallel to the partitions' fill buffers, the miss entry and beat
+number of each buffered beat, and offers the oldest buffered beat to the
+slot table as the fill write candidate: bank ``{k[1], b[0]}``, macro
+``k[0]``, row ``{s, w, b[1]}``.
+
+When the slot table takes the candidate, the beat leaves the buffer. When
+it is the last beat of its line, the entry completes in that cycle: its bit
+is set in ``wait_clear`` for one cycle and the entry is freed.
+
+fill_credit is a registered pulse. Eight pulses, one per cycle, follow the
+tag clear after a core reset. Afterwards one pulse is sent in cycle g+3 for
+a beat written in grant cycle g, since the partition reads the buffer entry
+in cycle g+2.
+
+Slot table and arbiter (tl1_slot_table)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight slots. A slot holds its port, last flag, fill-bar flag, wait mask (16
+bits, one per miss table entry), the line slots it references (four, each
+with a valid bit), and the bank-row summary that the conflict logic uses: for
+each partition and bank a valid bit and the row.
+
+Enter: the slot takes the lowest free index. Its conflict row and column are
+written against every occupied slot: bit (a, b) is set when a and b use one
+bank of one partition at different rows. Its age row and column make it
+younger than every occupied slot.
+
+Grant (cycle 4, one cycle):
+
+* ready: the wait mask is zero.
+* eligible: ready and no older occupied slot of the same port.
+* fill write: the candidate beat's bank B is written in this cycle unless an
+  eligible slot whose fill-bar flag is set uses bank B in any partition.
+* granted: eligible, does not use the fill write's bank in any partition,
+  and no older eligible slot conflicts with it.
+* an eligible slot that is not granted counts one replay. If the fill write
+  used one of its banks, its fill-bar flag is set and stays set until it is
+  granted.
+* a granted slot is released at the end of the cycle; the grant per port
+  (at most one) and the fill write are registered for the partitions, and
+  the port's arrival (valid, last) is delayed to reach the return stage in
+  cycle 8.
+
+The fill-bar rule bounds a slot's loss to fills at one cycle.
+
+Return stage (tl1_return_stage)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In cycle 8, for each port with an arriving slot, the return register of the
+port loads the partitions' lanes, ORed into the present contents when the
+previous arriving slot of the port was not last. ``ret_valid[p]`` is set
+for one cycle when the arriving slot is last. Lanes that a slot does not
+carry are zero, so merging by OR is exact.
+
+Core control (tl1_core_ctrl) and control registers (tl1_ctrl_regs)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The control domain signals an invalidate or a counter clear to the core
+domain with a pulse held for one ctrl_clk cycle; the core domain acts on its
+rising edge. The core domain's counters, invalidate state and reset state
+are read by the control domain directly, as timed synchronous paths.
+
+Invalidate: acceptance stops; when the ingress queues, the select, compare
+and enter stages, the slots and the miss table are all empty, the tag stage
+writes zero words to all eight tag SRAMs at sets 0 to 63 in 64 cycles, and
+acceptance resumes. After a core reset the same clear runs before req_ready
+can rise and before the credits are issued.
+
+Resets
+------
+
+``tl1_reset_sync`` synchronizes an active-low asynchronous reset on its
+clock with two flops, for assertion and release. Its ``hold`` output is the
+synchronized reset; its ``reset`` output is ``hold`` delayed by one cycle.
+Ready outputs (req_ready, fill_credit, axi_awready, axi_wready, axi_arready)
+are gated by ``hold`` after their registers, so they fall one cycle before the
+logic behind them is reset, and rise only once that logic sets them again.
+
+Clock gating
+------------
+
+Every register group with a load enable is clocked through a
+``tl1_clock_gate`` instance with that enable and ``scan_en`` as test enable:
+ingress queue entries, slot fields, mirror entries, fill buffer entries, miss
+table entries, lane registers, return registers, counters and the control
+registers. Free-running registers are pipeline valid bits and state.
+
+Refinements of the plan
+-----------------------
+
+* The ingress register of each port is a queue of three entries, and a quad
+  that compare cannot complete is sent back to it and replayed, while other
+  ports' quads pass it. This removes the late hold of the tag stage.
+* Admission reserves the select cycle of every accepted quad, so no accepted
+  quad waits for select. A quad that needs more than one lookup in a tag
+  bank meets a tag bank conflict and is outside the latency bound.
+* A quad that needs two rows of one bank, or more lines of a set than there
+  are ways, is split by deferral: each pass enters one slot.
+* Tag writes are delayed to free SRAM cycles and bypassed from the miss
+  table until written.
+* Once an eligible slot loses to a fill write, fill writes are barred from
+  all of its banks until it is granted.
+* Invalidate waits for the ingress queues and the select, compare and enter
+  stages as well as the slots and the miss table.
+
+Signals between hub units
+-------------------------
+
+All vectors are packed with element k at ``k*W +: W``. Signals marked
+registered leave their unit from a register.
+
+Miss table to tag stage and admission:
+
+=======================  =====  ====================================================
+signal                   bits   meaning
+=======================  =====  ====================================================
+mt_valid                 16     entry holds an outstanding miss
+mt_line_slot             144    line slot of each entry
+mt_tag                   384    tag of each entry (line_addr[31:8])
+mt_tag_pending           16     the entry's tag is not yet in the SRAM
+mt_alloc_ptr             4      index that the next allocation takes
+mt_free_count            5      free entries
+mt_empty                 1      no valid entry and no buffered beat
+tw_valid                 8      per tag SRAM {bank, way}: a tag write is offered
+tw_set                   48     its set
+tw_tag                   192    its tag
+tag_bubble_req           1      a tag write has waited four cycles
+wait_clear               16     entries whose last beat is written in this cycle
+=======================  =====  ====================================================
+
+Tag SRAM k is bank ``k[2:1]``, way ``k[0]``.
+
+Tag stage to miss table:
+
+=======================  =====  ====================================================
+alloc_valid              4      allocation n of this compare cycle (packed from 0)
+alloc_line_slot          36     its line slot
+alloc_line_addr          128    its line address
+tw_done                  8      the offered tag write was done in this cycle
+=======================  =====  ====================================================
+
+Allocation n takes entry ``mt_alloc_ptr + n``. The miss table registers the
+allocations at the end of the compare cycle.
+
+Tag stage to slot table (the enter register, registered):
+
+=======================  =====  ====================================================
+enter_valid              1      a pass enters a slot in this cycle
+enter_port               2      its port
+enter_last               1      final pass of the quad
+enter_wait               16     miss table entries it waits on
+enter_line_valid         4      line slots that it references
+enter_line_slot          36     those line slots
+enter_fields             224    partition q's 56-bit fields at q*56
+=======================  =====  ====================================================
+
+Slot table to tag stage and admission:
+
+=======================  =====  ====================================================
+slot_valid               8      occupied slots
+slot_line_valid          32     slot a, line n at a*4+n
+slot_line_slot           288    slot a, line n at (a*4+n)*9
+slot_free_count          4      free slots at the start of the cycle
+=======================  =====  ====================================================
+
+Miss table and slot table (fill write, cycle 4):
+
+=======================  =====  ====================================================
+fc_valid                 1      a buffered beat is offered
+fc_entry                 3      its fill buffer entry
+fc_bank                  2      bank {k[1], b[0]}
+fc_macro                 1      macro k[0]
+fc_row                   8      row {s, w, b[1]}
+fc_take                  1      the slot table writes it in this cycle
+=======================  =====  ====================================================
+
+Slot table outputs (registered): mirror_wr_valid, mirror_wr_slot,
+mirror_wr_fields (224 bits, partition q at q*56), grant_valid (4),
+grant_slot (12), fill_wr_valid, fill_wr_entry, fill_wr_bank, fill_wr_macro,
+fill_wr_row, arrive_valid (4) and arrive_last (4) timed for cycle 8, and
+replay_inc (3 bits, 0 to 4).
+
+Tag stage to core control: hit_inc and miss_inc (3 bits each, 0 to 4),
+pipe_empty (queues, select, compare and enter empty). Core control to the
+hub: accept_enable (out of reset, tag clear ended, no invalidate pending or
+running), port_enable (4), tag_clear_valid and tag_clear_set (6 bits, a
+zero word into all eight tag SRAMs), credit_init (one cycle, starts the
+eight credits).
