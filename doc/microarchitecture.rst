@@ -408,3 +408,45 @@ hub: accept_enable (out of reset, tag clear ended, no invalidate pending or
 running), port_enable (4), tag_clear_valid and tag_clear_set (6 bits, a
 zero word into all eight tag SRAMs), credit_init (one cycle, starts the
 eight credits).
+
+Wrapper ports
+-------------
+
+=====================  ==================================================================
+module                 ports
+=====================  ==================================================================
+tl1_clock_gate         clk, enable, test_enable (in); gated_clk (out)
+tl1_reset_sync         clk, rst_n (in); hold, reset (out, active high)
+tl1_tag_sram           clk, ce, we, addr[5:0], wdata[27:0] (in); rdata[27:0] (out)
+tl1_data_sram          clk, ce, we, addr[7:0], wdata[127:0] (in); rdata[127:0] (out)
+=====================  ==================================================================
+
+The SRAM wrappers instantiate the platform macros (instance ``u_macro``) and
+add nothing else. The simulation models of both macros overwrite the
+addressed word on a write, return the addressed word one cycle after a read,
+and keep rdata unchanged in a cycle with ce low.
+
+Control and core domains
+------------------------
+
+``tl1_ctrl_regs`` (ctrl_clk) and ``tl1_core_ctrl`` (clk) exchange:
+
+=======================  =====  ======  ==============================================
+signal                   bits   from    meaning
+=======================  =====  ======  ==============================================
+port_enable              4      ctrl    PORT_ENABLE register
+invalidate_req           1      ctrl    high for one ctrl_clk cycle: start an invalidate
+clear_hit_req            1      ctrl    high for one ctrl_clk cycle: clear HIT_COUNT
+clear_miss_req           1      ctrl    the same for MISS_COUNT
+clear_replay_req         1      ctrl    the same for REPLAY_COUNT
+hit_count                32     core    HIT_COUNT, registered
+miss_count               32     core    MISS_COUNT, registered
+replay_count             32     core    REPLAY_COUNT, registered
+invalidate_busy          1      core    an invalidate is pending or running, registered
+core_in_reset            1      core    from reset assertion until the tag clear ends
+=======================  =====  ======  ==============================================
+
+The control domain registers core_in_reset once more before using it. A
+core-domain request is taken on the rising edge of the control signal, so a
+pulse held for two clk cycles acts once. Requests that reach the core domain
+while it is in reset are dropped; the control port answers SLVERR to them.
