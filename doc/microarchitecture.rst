@@ -125,8 +125,9 @@ port that can be accepted behind it before req_ready falls.
 
 ``req_ready`` is a register. In each cycle t it is computed for cycle t+1 and
 given to at most one port, the next in round-robin order after the last
-chosen port among the ports whose req_valid is high in cycle t, when all of
-these hold:
+chosen port among the ports whose req_valid is high in cycle t and for which
+all of these hold (a port that cannot take a quad is skipped, so it never
+holds up the others):
 
 * the port is enabled, the core domain is out of reset and its tag clear has
   ended, no invalidate is pending or running, and no select bubble is asked
@@ -136,13 +137,15 @@ these hold:
   quads back until its queue is empty; every quad in its queue is then
   issued to select again, one at a time, in order,
 * at least one slot is free counting, as one slot each, the quads in select,
-  compare and enter and the quad accepted in cycle t,
+  compare and enter, the quad accepted in cycle t and a planned replay,
 * the select stage is free in cycle t+2. The quad accepted in cycle t (seen
   at the pins) occupies select from cycle t+1 for as many cycles as it needs
   lookups; a replay issued for cycle t+1 occupies it then.
 
 So a quad accepted in cycle t is always in select in cycle t+1 and never
-waits in its queue.
+waits in its queue. The one exception is a quad accepted in the cycle in
+which compare sends a quad of the same port back: it stays in the queue and
+is replayed in order behind that quad, so that the port's order holds.
 
 The select stage takes, in each cycle, exactly one of: the next lookup round
 of the quad already in select, the quad accepted in the previous cycle, or a
@@ -155,8 +158,9 @@ in which no port would be given req_ready, and at least once every eight
 cycles while a port replays, so that replays are not starved.
 
 The number of lookup rounds of a quad is the largest number of distinct sets
-among its not-yet-done valid lines in any one tag bank. Lines of one bank
-and set share a lookup.
+among its not-yet-done valid lines in any one tag bank, and at least one.
+Lines of one bank and set share a lookup. A replay is planned only while a
+slot is free for it, counting the quads in flight.
 
 Tag stage (tl1_tag_stage)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -189,8 +193,11 @@ done:
 
 The pass enters one slot holding the taken texels and waiting on the
 misses and pending lines of the lines it resolved. The slot's last flag is
-set when no texel and no line of the quad remains. A pass that resolves
-nothing and takes nothing is sent back without a slot. When anything
+set when no texel and no line of the quad remains. A pass that leaves
+nothing of its quad enters a slot even when it carries no texel (a quad with
+no valid line or texel is presented once, with zero texels). A pass that
+resolves nothing and takes nothing while something remains is sent back
+without a slot. When anything
 remains, the quad is sent back to its queue with updated done masks
 (deferral), and the quad of the same port that is in select in that cycle is
 squashed.
@@ -200,10 +207,12 @@ beat is written in that cycle (``wait_clear``), and so does the quad in
 enter.
 
 Compare counts each resolved line once per pass: as a miss if it allocated
-an entry, else as a hit.
+an entry, else as a hit. A repeated line of a quad counts as a hit. A counter
+clear in the same cycle as an increment wins, and the increment is lost.
 
 Enter (the cycle after compare). The enter register holds the slot. The slot
-table writes it into the lowest free slot, and the tag stage registers the
+table writes it into the lowest slot that is free at the start of the enter
+cycle (a slot granted in the enter cycle is not reused until the next one), and the tag stage registers the
 four partitions' fields with that slot index as the mirror write of cycle 4.
 
 Tag writes. An allocation's tag is written to the SRAM of its bank and way
@@ -282,7 +291,8 @@ domain with a pulse held for one ctrl_clk cycle; the core domain acts on its
 rising edge. The core domain's counters, invalidate state and reset state
 are read by the control domain directly, as timed synchronous paths.
 
-Invalidate: acceptance stops; when the ingress queues, the select, compare
+Invalidate: a request while one is pending or running is absorbed into it.
+Acceptance stops; when the ingress queues, the select, compare
 and enter stages, the slots and the miss table are all empty, the tag stage
 writes zero words to all eight tag SRAMs at sets 0 to 63 in 64 cycles, and
 acceptance resumes. After a core reset the same clear runs before req_ready

@@ -1,0 +1,308 @@
+Texture L1 cache design review
+==============================
+
+The plan was reviewed before any design work by working concrete cases
+through it against the requirements: area and pins against the floorplan,
+timing budgets across the levels and corners, the clock and power plans,
+and the design's own hazards. Only faults that could be shown with a
+failing case were kept, and the plan was then corrected. A second reading
+of the plan and the writing of the specification found the later cases. No
+case was found by running anything.
+
+The last column names the test or run that covers each case. Bench runs are
+named by their plusargs, assertions by their labels in the RTL, and sign-off
+checks by their names. The pipeline model is the Murphi model of the hub
+and partition pipeline for ``make model``, whose numbered fault variants
+each restore one of the broken rules below. No bench run, model run or sign-off run has been
+made yet, and a test that is not yet written is marked planned.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - In a one-port hit stream, quad A enters slot 0 in cycle 3 and is
+       granted in cycle 4, and quad C enters slot 0 in cycle 5. The
+       partition reads A's grant in cycle 6 from a mirror that already
+       holds C, so A returns C's texels.
+     - serious
+     - Mirror entries are written one cycle after the slot and read two
+       cycles after the grant.
+     - ``+test=hit_stream`` with lowest-index slot reuse and ``+test=drain``
+       with seven slots occupied, texel by texel (planned). Pipeline model,
+       fault 1.
+   * - DR2
+     - Quad Y hits line A while A's last beat is written in Y's compare or
+       enter cycle. Y keeps the wait bit, nothing clears it, and its port
+       and then every port stop.
+     - serious
+     - The last-beat write also clears the wait masks of the quads in
+       compare and enter, and a miss table entry is not reused while a
+       wait bit can name it.
+     - ``+test=hazards`` with the last beat in Y's select, compare, enter
+       and grant cycles, and ``+test=random`` with short fill latency
+       (planned). Assertions ``slot_granted_in_time`` and
+       ``wait_names_valid_miss``. Pipeline model, fault 2.
+   * - DR3
+     - A quad hits 0x100 in way 0 and misses 0x200 in the same set with the
+       victim bit at 0, so it evicts its own hit line. Or quad X in enter
+       hits way 0 while quad Y in compare evicts it. Wrong texels follow.
+     - serious
+     - Replacement skips every way referenced by an occupied slot, an
+       outstanding miss, the quad in enter, or any line of the quad in
+       compare, hits included.
+     - ``+test=hazards`` with both cases, bit-exact (planned). Assertions
+       ``fill_into_waiting_line`` and ``enter_fill_wait``. Pipeline model,
+       fault 3.
+   * - DR4
+     - With four ports valid and two-entry ingress buffers, a conflict-free
+       hit waits up to 8 cycles for select and is presented 15 to 16 cycles
+       after acceptance. A hit can also wait a whole miss latency for a
+       slot.
+     - serious
+     - ``req_ready`` is registered, goes to one port per cycle and only
+       while a slot is free counting the quads in flight. A slot loses at
+       most one cycle to fills. Refined further by DR14 and DR16.
+     - ``FIGURE hit_latency_cycles`` at most 10 over every run, in
+       ``+test=full_load``, a several-port ``+test=hit_stream`` and a
+       slots-full case (planned). Sign-off ``goals``.
+   * - DR5
+     - Port 0 holds S0 waiting on a miss and a ready S1 on bank 2 row 17,
+       and port 1 holds S2 on bank 2 row 40. S1 is older and blocks S2,
+       while S1 waits behind S0, so bank 2 idles until S0's fill.
+     - serious
+     - Only an eligible slot, ready and the oldest of its port, can block a
+       younger one.
+     - ``+test=hazards`` with S2 granted the cycle after it enters, and
+       ``FIGURE peak_quads_per_cycle`` from ``+test=drain`` (planned).
+   * - DR6
+     - The platform's 256x128 simulation view ORs a write into the old
+       word and drives X after a cycle with ``ce_in`` low, and the 64x28
+       view is empty, so every miss fails on RTL and netlists.
+     - serious
+     - The project's own models of both macros overwrite on write and
+       serve every bench, gate-level and mutant run.
+     - A fill right after reset and a refill whose new line has zeros where
+       the old had ones, in ``+test=hazards``, and ``+test=random`` over
+       more lines than the cache holds (planned). The reference model gives
+       complementary data to lines that differ only in address bit 8. Sign-off ``bench`` and
+       ``gatesim``, and the four-state simulation (planned).
+   * - DR7
+     - ``ctrl_rst_n`` falls 500 ps before a ``ctrl_clk`` edge while
+       ``axi_awvalid`` and ``axi_wvalid`` are high. Both handshakes
+       complete as the write path resets, and no response follows. The core
+       reset state also entered the control domain unsynchronized.
+     - serious
+     - Each reset is synchronized on its own clock for both edges, the
+       readies fall one cycle before the logic resets, and the control
+       domain reads a registered core reset state.
+     - ``+test=resets`` with resets at swept phases of both clocks while
+       every port is busy (planned). Sign-off ``crossings``.
+   * - DR8
+     - The SRAM Liberty charges each macro in every clock cycle, enabled or
+       not, so subtracting it from the stated figures gives negative power
+       for every tag macro.
+     - serious
+     - The stated SRAM figures replace the Liberty's, scaled by the highest
+       enable rate in ``+test=full_load``.
+     - Sign-off ``power`` and ``ir``, with the per-instance listing checked
+       against a hand sum (planned).
+   * - DR9
+     - A 380 to 520 ps clock tree seemed to leave the 610 ps miss budget
+       short.
+     - not a fault as stated
+     - Budgets count from the mean clock arrival. The real bound, added to
+       the plan, is that port registers are clocked within 55 ps of the
+       mean at every corner.
+     - Sign-off ``sdc`` and ``clocks`` at both levels.
+   * - DR10
+     - The plan's own structures give about 7,650 top flops and 3,000 to
+       4,000 return-bus repeaters, so the top's chains were 3.4 times longer
+       than the partitions'.
+     - minor
+     - Top estimate raised to 18,000 to 22,000 cells and 7,000 flops, with
+       six chains per partition and 16 at the top.
+     - Trial synthesis counts in the run records, and chain lengths from
+       the scan check and the scan shift simulation (planned).
+   * - DR11
+     - With two banks the row needs 9 bits, and a quad whose texels
+       straddle j = 1 and 2 needs two rows of one bank, about 0.67 quad per
+       cycle.
+     - minor
+     - Fewer than four banks needs a new mapping, and only 4 is legal until
+       it exists.
+     - ``+test=hit_stream`` at the chosen bank count, reading
+       ``FIGURE hit_quads_per_cycle`` (planned).
+   * - DR12
+     - A ``ctrl_clk`` 20 ps early at FF breaks the hold of a
+       control-to-core path repaired to the 8 ps margin, which the block's
+       Liberty view cannot show.
+     - minor
+     - The integration notes require 25 ps at the pins, and the SDC adds 25
+       ps of uncertainty between the clocks both ways.
+     - Sign-off ``slack`` at SS and FF, and ``sdc``.
+   * - DR13
+     - After a control-only reset during an invalidate, a reset value of 0
+       contradicts "reads 1 until it ends", and STATUS bit 1 could never
+       read 1 if STATUS answered SLVERR during a core reset.
+     - minor
+     - ``STATUS`` and ``INVALIDATE`` show live core state, and ``STATUS``
+       and ``PORT_ENABLE`` answer OKAY during a core reset.
+     - ``+test=resets`` reads both in the first control cycle after a
+       control-only reset during an invalidate and during a held core
+       reset (planned).
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - answer
+     - covered by
+   * - DR14
+     - Both ways of set 5 have outstanding misses. Port 0 sends A, B and C
+       in cycles 0 to 2, and A misses in set 5. Only compare, in cycle 2,
+       finds the hold, when ``req_ready`` is already high, so C overwrites
+       B. A hit B from port 1 would instead wait for a fill.
+     - serious
+     - Each port has a three-entry ingress queue. A quad that compare cannot
+       finish goes back to its queue and is replayed while other ports'
+       quads pass it, and admission reserves the select cycles of every
+       accepted quad, so the tag stage is never held.
+     - ``+test=hazards`` with this case from one port and from two
+       (planned). Assertions ``accept_has_entry`` and
+       ``replaying_not_ready``. Pipeline model.
+   * - DR15
+     - A quad for set 5 is accepted in cycle 0 and an invalidate stops
+       acceptance in cycle 1, while the slots and the miss table are empty.
+       The clear starts at once and takes the tag SRAM port, and the quad's
+       compare sees stale output data, which can match falsely.
+     - serious
+     - The invalidate also waits for the ingress queues and the select,
+       compare and enter stages to be empty.
+     - ``+test=control`` with the invalidate written in the cycles around
+       an accept (planned). Assertion ``cleared_when_drained``.
+   * - DR16
+     - A hit needs banks 0 and 2 while a fill streams into banks 0 and 2.
+       It loses to beat 1 in cycle 4 and to beat 2 in cycle 5, and is
+       presented in cycle 11, or 12 after a one-cycle select wait.
+     - serious
+     - Once an eligible slot loses to a fill write, fills are barred from
+       every bank that it uses until it is granted. No accepted quad waits
+       for select (DR14), so the worst case is 9 + 1 = 10 cycles.
+     - ``+test=hazards`` with this case, and ``FIGURE hit_latency_cycles``
+       under ``+test=full_load`` with fills streaming (planned). Assertion
+       ``fill_bar_holds``.
+   * - DR17
+     - A control reset discards a write address while the master still
+       holds ``axi_wvalid`` with 0x3, which is then paired with the next
+       address. A core reset discards quads that a filter not reset would
+       still expect, so it takes later texels for them.
+     - serious
+     - The interface specification requires the AXI master to be reset
+       with the control domain, and the request sources, texture filter,
+       fill source and miss sink with the core domain.
+     - ``+test=resets``, with the bench's neighbour models reset with their
+       domain, checking that no handshake completes during a reset and that
+       the first access after it is served (planned).
+
+Findings from the specification
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR18
+     - A point-sampled quad takes pixel 0 from line A in partition 0,
+       pixel 1 from line B in partition 1 and pixel 2 from line C in
+       partition 2, all in tag bank 1 at sets 3, 4 and 5. It hits, needs one
+       slot and meets no bank conflict, but needs three lookups and is
+       presented in cycle 11. Two lookups and one loss to a fill also give
+       11.
+     - minor
+     - A quad that needs more than one lookup in a tag bank counts as a
+       conflict and is outside the latency limit, as the microarchitecture
+       manual states and the plan's definition now says.
+     - The reference model's qualifying rule, and ``+test=random`` (planned).
+   * - DR19
+     - Quad X misses line A, and quad Y of another port hits A one cycle
+       later through the miss table bypass. Y hits all its lines, takes one
+       slot and meets no conflict, yet waits a whole fill latency.
+     - minor
+     - The latency limit covers only hits on lines whose fill had been
+       completely written when the quad was accepted.
+     - The reference model's qualifying rule (planned in the bench).
+   * - DR20
+     - Port 0 is disabled and its source keeps ``req_valid`` high, and port
+       1 is valid. If the round-robin picks port 0 among the valid ports and
+       the enable then withholds ``req_ready``, the pointer never moves and
+       port 1 is never served. A replaying port 0 does the same for a whole
+       miss latency.
+     - serious
+     - The round-robin runs over the ports that are valid, enabled, not
+       replaying and have queue room, as the interface specification
+       states.
+     - ``+test=control`` disabling a port with its valid held high while
+       another port streams (planned). Assertion ``ready_onehot``.
+   * - DR21
+     - A quad with no valid line has zero lookup rounds, so no select cycle
+       is defined for it, and compare resolves and takes nothing. It is
+       either sent back forever or dropped without a return. The second
+       pass of a quad split on bank rows also has no line left to look up.
+     - serious
+     - Every pass takes at least one select cycle, and a pass that leaves
+       nothing of its quad enters a slot even with no texel, so the quad is
+       presented once with zero texels.
+     - ``+test=hazards`` with a quad with no valid line and a quad split on
+       bank rows (planned).
+   * - DR22
+     - Port 0 alone sends A, B and C in cycles 0 to 2. Compare sends A back
+       in cycle 2 and B is squashed in select, but C, accepted in cycle 2,
+       enters select in cycle 3 as every accepted quad does. It takes a
+       slot before A and B are replayed and is presented first, so the
+       filter takes C's texels for A's.
+     - serious
+     - A quad accepted in the cycle in which compare sends back a quad of
+       its port is not issued to select. It waits in the queue and is
+       replayed in order.
+     - ``+test=hazards`` with this case (planned). Assertion
+       ``compare_is_head``. Pipeline model, fault 5.
+   * - DR23
+     - One slot is free. In cycle t admission plans a replay for select in
+       cycle t+2, and in cycle t+1 it counts only the quads in select,
+       compare and enter, finds the slot free and gives ``req_ready``. The
+       replay and the new quad then both reach enter with one slot. A
+       replay is also planned when no slot is free at all.
+     - serious
+     - The planned replay counts as a quad in flight, and a replay is
+       planned only while a slot is free for it.
+     - ``+test=drain`` and ``+test=random`` with slots full (planned).
+       Assertions ``enter_has_slot`` and ``enter_into_free_slot``. Pipeline
+       model, fault 6.
+   * - DR24
+     - The plan had the bench check that no macro is enabled without a read
+       or write, but the bench sees only the ports, and sign-off forbids it
+       to reach inside the design.
+     - minor
+     - The check moves into RTL assertions, and the enable counts for the
+       power report come from the activity of each run.
+     - RTL assertions on the macro enables (planned). Sign-off ``power``.
