@@ -212,8 +212,9 @@ clear in the same cycle as an increment wins, and the increment is lost.
 
 Enter (the cycle after compare). The enter register holds the slot. The slot
 table writes it into the lowest slot that is free at the start of the enter
-cycle (a slot granted in the enter cycle is not reused until the next one), and the tag stage registers the
-four partitions' fields with that slot index as the mirror write of cycle 4.
+cycle (a slot granted in the enter cycle is not reused until the next one),
+and registers the four partitions' fields with that slot index as the mirror
+write of cycle 4.
 
 Tag writes. An allocation's tag is written to the SRAM of its bank and way
 in a later cycle in which select does not read that bank. Tag writes and
