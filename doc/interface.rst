@@ -122,8 +122,11 @@ port                dir  width  clock  budget  meaning
 ``miss_valid`` and ``miss_line_addr`` are register outputs and do not
 depend on ``miss_ready`` in the same cycle. Once ``miss_valid`` is high, it
 stays high with the same address until a cycle in which ``miss_ready`` is
-high, unless a core reset intervenes. The sink may hold ``miss_ready`` low
-for any time. Misses are sent in the order in which they were allocated.
+high, unless a core reset intervenes. After each handshake ``miss_valid`` is
+low for at least one cycle, so the port carries at most one miss every two
+cycles, which is more than the fills can follow. The sink may hold
+``miss_ready`` low for any time. Misses are sent in the order in which they
+were allocated.
 
 A miss is outstanding from its handshake until the fourth beat of its fill
 has been transferred. At most 16 misses are outstanding, and no two of them

@@ -228,7 +228,10 @@ Miss table (tl1_miss_table)
 
 Sixteen entries, allocated in order, each with its line slot, line address
 and a tag-pending flag. Misses leave on the miss port in allocation order,
-from a registered miss_valid and miss_line_addr. Fills arrive in the same
+from a registered miss_valid and miss_line_addr. A miss is loaded only in a
+cycle after miss_valid was low, so that miss_ready feeds miss_valid alone.
+fill_valid is registered once in the miss table before it is counted, and
+the partitions' fill buffers take the beat in the cycle it arrives. Fills arrive in the same
 order, four beats a line, beat k carrying slice row j = k. The miss table
 keeps, parallel to the partitions' fill buffers, the miss entry and beat
 number of each buffered beat, and offers the oldest buffered beat to the
@@ -413,7 +416,8 @@ grant_slot (12), fill_wr_valid, fill_wr_entry, fill_wr_bank, fill_wr_macro,
 fill_wr_row, arrive_valid (4) and arrive_last (4) timed for cycle 8, and
 replay_inc (3 bits, 0 to 4).
 
-Tag stage to core control: hit_inc and miss_inc (3 bits each, 0 to 4),
+Tag stage to core control: hit_inc and miss_inc (3 bits each, 0 to 4, which
+core control registers once before adding them),
 pipe_empty (queues, select, compare and enter empty). Core control to the
 hub: accept_enable (out of reset, tag clear ended, no invalidate pending or
 running), port_enable (4), tag_clear_valid and tag_clear_set (6 bits, a

@@ -138,9 +138,19 @@ module tl1_core_ctrl (
   logic [2:0]  increment [3];
   logic [31:0] count [3];
 
-  assign increment[0] = hit_inc;
-  assign increment[1] = miss_inc;
-  assign increment[2] = replay_inc;
+  // The increments are registered beside the counters, because the counters
+  // sit by the control port, far from the tag stage and the arbiter.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      increment[0] <= '0;
+      increment[1] <= '0;
+      increment[2] <= '0;
+    end else begin
+      increment[0] <= hit_inc;
+      increment[1] <= miss_inc;
+      increment[2] <= replay_inc;
+    end
+  end
 
   for (genvar c = 0; c < 3; c++) begin : g_counter
     logic counter_clk;

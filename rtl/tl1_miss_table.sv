@@ -240,6 +240,18 @@ module tl1_miss_table (
   assign complete = fc_take & (beat == 2'd3);
   assign wait_clear = {ENTRIES{complete}} & (ENTRIES'(1) << head);
 
+  // The fill_valid pin lies on the south edge, far from the hub, so a beat is
+  // counted one cycle after it arrives.
+  logic fill_arrived;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_arrived <= 1'b0;
+    end else begin
+      fill_arrived <= fill_valid;
+    end
+  end
+
   // table state
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -255,7 +267,7 @@ module tl1_miss_table (
       alloc_ptr <= alloc_ptr + 4'(alloc_count);
       free_count <= free_count - 5'(alloc_count) + 5'(complete);
       take_count <= take_count + 6'(fc_take);
-      buffered_count <= buffered_count + 4'(fill_valid) - 4'(fc_take);
+      buffered_count <= buffered_count + 4'(fill_arrived) - 4'(fc_take);
     end
   end
 
@@ -263,7 +275,10 @@ module tl1_miss_table (
   logic send_load;
   logic miss_clk;
 
-  assign send_load = (unsent_count != '0) & (~miss_valid | miss_ready);
+  // A new miss is loaded only in a cycle after miss_valid was low, so miss_ready
+  // from the far pin reaches miss_valid alone. One miss every two cycles is
+  // more than the fills can follow.
+  assign send_load = (unsent_count != '0) & ~miss_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -313,9 +328,9 @@ module tl1_miss_table (
   logic [4:0] sent_count;
   logic [4:0] arriving_entry;
 
-  assign held_credits = 5'(buffered_count) + 5'(credit_delay[0]) + 5'(credit_delay[1]) + 5'(fill_credit) + 5'(initial_credits);
+  assign held_credits = 5'(buffered_count) + 5'(fill_arrived) + 5'(credit_delay[0]) + 5'(credit_delay[1]) + 5'(fill_credit) + 5'(initial_credits);
   assign sent_count = 5'(ENTRIES) - free_count - unsent_count - 5'(miss_valid);
-  assign arriving_entry = 5'((4'(beat) + buffered_count) >> 2);
+  assign arriving_entry = 5'((5'(beat) + 5'(buffered_count) + 5'(fill_arrived)) >> 2);
 
   alloc_packed: assert property (@(posedge clk) rst || alloc_valid inside {4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111})
     else $error("allocations not packed from 0: %b", alloc_valid);
@@ -331,7 +346,7 @@ module tl1_miss_table (
     else $error("line slot copy of miss entry %0d is stale", head);
   credits_bounded: assert property (@(posedge clk) rst || held_credits <= 5'(BUFFER_ENTRIES))
     else $error("more than %0d fill credits outstanding", BUFFER_ENTRIES);
-  buffer_not_full: assert property (@(posedge clk) rst || !fill_valid || 5'(buffered_count) + 5'(credit_delay[0]) + 5'(credit_delay[1]) < 5'(BUFFER_ENTRIES))
+  buffer_not_full: assert property (@(posedge clk) rst || !fill_valid || 5'(buffered_count) + 5'(fill_arrived) + 5'(credit_delay[0]) + 5'(credit_delay[1]) < 5'(BUFFER_ENTRIES))
     else $error("fill beat with a full fill buffer");
   fill_for_sent_miss: assert property (@(posedge clk) rst || !fill_valid || arriving_entry < sent_count)
     else $error("fill beat for a miss that was not sent");
