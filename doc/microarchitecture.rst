@@ -104,8 +104,10 @@ Timing inside the partition:
   register. The lane register of port p loads only when port p's select
   registers were loaded in cycle 6.
 
-The fill buffer holds eight 128-bit entries written in order on fill_valid,
-from entry 0 after reset. The hub keeps the matching read order.
+The fill buffer holds eight 128-bit entries. Each beat is registered at the
+partition's edge in the cycle fill_valid is high and written in order, from
+entry 0 after reset, in the next cycle. The hub keeps the matching read
+order.
 
 Macro numbering in a partition: macro ``{bank, macro}`` is instance
 ``u_bank{bank}_m{macro}`` of ``tl1_data_sram``.
@@ -231,7 +233,8 @@ and a tag-pending flag. Misses leave on the miss port in allocation order,
 from a registered miss_valid and miss_line_addr. A miss is loaded only in a
 cycle after miss_valid was low, so that miss_ready feeds miss_valid alone.
 fill_valid is registered once in the miss table before it is counted, and
-the partitions' fill buffers take the beat in the cycle it arrives. Fills arrive in the same
+the partitions register each beat at their edge and write it into the fill
+buffer one cycle after it arrives. Fills arrive in the same
 order, four beats a line, beat k carrying slice row j = k. The miss table
 keeps, parallel to the partitions' fill buffers, the miss entry and beat
 number of each buffered beat, and offers the oldest buffered beat to the

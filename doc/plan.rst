@@ -393,10 +393,14 @@ either direction. The scan ports carry no functional data, so a fifth of the
 core period is held for them in the functional mode.
 
 At the partition boundary, the inputs from the hub and the lane outputs to
-the return stage take 60% of the period outside (667 ps). ``fill_valid`` and
-``fill_data`` come straight from the top's pins and take 660 ps outside,
-which is the top's 610 ps and 50 ps of wire from the south edge. The scan
-ports of the partition take the top's scan budgets and the same 50 ps.
+the return stage take 60% of the period outside (667 ps). ``fill_data``
+comes straight from the top's pins under each partition and takes 660 ps
+outside, which is the top's 610 ps and 50 ps of wire from the south edge.
+``fill_valid`` is a single top pin that reaches all four partitions, across
+up to 590 um, so it takes 900 ps outside, and each partition registers the
+beat at its edge and writes its fill buffer one cycle later. The scan ports
+of the partition take 400 ps outside, the top's 222 ps and up to 180 ps of
+buffered wire.
 
 The static IR limit of 3% per rail at 1.25 times full-load power is 2.4% at
 full-load power, because a static drop scales with current. It is shared as

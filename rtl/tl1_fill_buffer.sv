@@ -12,12 +12,29 @@ module tl1_fill_buffer (
   logic [7:0]         entry_load;
   logic [7:0]         entry_clk;
   logic [7:0][127:0]  entry;
+  logic               beat_valid;
+  logic [127:0]       beat_data;
+
+  // input register
+  // fill_valid is one top pin that reaches all four partitions late, so the
+  // beat is registered at the partition's edge and written a cycle later.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= fill_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data <= fill_data;
+  end
 
   // write pointer
   always_ff @(posedge clk) begin
     if (rst) begin
       wr_ptr <= '0;
-    end else if (fill_valid) begin
+    end else if (beat_valid) begin
       wr_ptr <= wr_ptr + 3'd1;
     end
   end
@@ -26,7 +43,7 @@ module tl1_fill_buffer (
   for (genvar e = 0; e < 8; e++) begin : g_entry
     logic [127:0] value;
 
-    assign entry_load[e] = fill_valid && wr_ptr == 3'(e);
+    assign entry_load[e] = beat_valid && wr_ptr == 3'(e);
 
     tl1_clock_gate u_gate (
       .clk         (clk),
@@ -36,7 +53,7 @@ module tl1_fill_buffer (
     );
 
     always_ff @(posedge entry_clk[e]) begin
-      value <= fill_data;
+      value <= beat_data;
     end
 
     assign entry[e] = value;
