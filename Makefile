@@ -1,0 +1,103 @@
+include tools/*.mk
+
+LEVELS := tl1_bank_group tl1_top
+
+rtl_tl1_bank_group := $(addprefix rtl/,tl1_bank_group.sv tl1_slot_mirror.sv tl1_fill_buffer.sv \
+  tl1_texel_xbar.sv tl1_data_sram.sv tl1_clock_gate.sv)
+rtl_tl1_top := $(sort $(wildcard rtl/*.sv))
+blackbox_tl1_top := tl1_bank_group
+
+# DFFHQx4 has no scan twin. The platform sets this list after the design's
+# configuration, so it is given on the flow's command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+results = build/$(1)/orfs/results/asap7/$(1)/base
+flow_inputs = build/$(1)/synth.v flow/$(1)/config.mk flow/scripts constraints/$(1).sdc $(views_$(1))
+views_tl1_top := build/tl1_bank_group/views
+top_layer_tl1_bank_group := M6
+top_layer_tl1_top := M7
+
+lef_dir := $(FLOW_HOME)/platforms/asap7/lef
+level_lefs := $(lef_dir)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(lef_dir)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(lef_dir)/fakeram_256x128.lef $(lef_dir)/fakeram7_64x28.lef
+lefs_tl1_bank_group := $(level_lefs)
+lefs_tl1_top := $(level_lefs) $(CURDIR)/build/tl1_bank_group/views/tl1_bank_group.lef
+
+# check_floorplan DEF CONFIG: floorplan and scan targets of the partition, in openroad
+check_floorplan = (CHECK_DEF=$(1) CHECK_CONFIG=$(2) CHECK_LIMITS=signoff/tl1_bank_group.limits.toml \
+  CHECK_LEFS='$(level_lefs)' openroad -exit -no_init scripts/check_floorplan.tcl > build/check_floorplan.log 2>&1; \
+  status=$$?; grep -E '^(utilization|chain|FAIL|floorplan check)' build/check_floorplan.log; exit $$status)
+
+# layout_image LEVEL STAGE: a picture of a saved stage; small cells are drawn only at this width
+image_width_tl1_bank_group := 1400
+image_width_tl1_top := 2800
+layout_image = LEVEL_DEF=$(CURDIR)/$(call results,$(1))/$(2).def LEVEL_LEFS='$(lefs_$(1))' \
+  IMAGE=$(CURDIR)/build/$(1)/$(2).png IMAGE_WIDTH=$(image_width_$(1)) QT_QPA_PLATFORM=offscreen \
+  openroad -exit -no_init scripts/layout_image.tcl > build/$(1)/$(2).image.log 2>&1
+
+.PHONY: all synth place cts views reports model ci-flow check-floorplan check-floorplan-bad-layer images clean
+all: place
+
+# synthesis
+synth: $(addprefix synth-,$(LEVELS))
+
+synth-%:
+	@mkdir -p build/$*
+	scripts/stage.sh build/$*/synth.stamp $(rtl_$*) constraints/$*.sdc tools/synth.tcl -- "$(call synthesize,$*)"
+	scripts/synth_counts.sh build/$*/synth.v build/$*/synth/counts.txt
+
+# floorplan through detailed placement, a database and a DEF for each stage
+place: $(addprefix place-,$(LEVELS))
+
+place-%: synth-%
+	scripts/stage.sh build/$*/place.stamp $(call flow_inputs,$*) -- \
+	  "$(call run_flow,$*,do-1_synth do-floorplan do-place)"
+
+place-tl1_top: views
+
+# clock tree, with the constraints read again once the tree is built
+cts: cts-tl1_bank_group
+
+cts-%: place-%
+	scripts/stage.sh build/$*/cts.stamp $(call results,$*)/3_place.odb $(call flow_inputs,$*) -- \
+	  "$(call run_flow,$*,do-cts)"
+
+# partition abstract from its clock tree database, each corner in a session of its own
+views: cts-tl1_bank_group
+	scripts/stage.sh build/tl1_bank_group/views.stamp $(call results,tl1_bank_group)/4_cts.odb \
+	  constraints/tl1_bank_group.sdc scripts/write_views.tcl tools/write_views.sh -- \
+	  "$(call write_views,tl1_bank_group,4_cts.odb)"
+
+# timing at both corners and congestion of the saved stages
+reports: $(addprefix reports-,$(LEVELS))
+
+reports-%:
+	@$(call report_timing,$*,3_place,0)
+	@$(call report_congestion,$*,3_place,$(top_layer_$*))
+	@if [ -f $(call results,$*)/4_cts.odb ]; then $(call report_timing,$*,4_cts,1); fi
+
+# continuous integration: the partition through global placement, then equivalence
+ci-flow: synth-tl1_bank_group
+	scripts/stage.sh build/tl1_bank_group/ci_place.stamp $(call flow_inputs,tl1_bank_group) -- \
+	  "$(call run_flow,tl1_bank_group,do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)"
+	$(call check_placed,tl1_bank_group,3_3_place_gp.odb)
+	$(call equivalence,tl1_bank_group,3_3_place_gp.odb)
+
+# floorplan and scan targets of the placed partition, and a settings file that must fail them
+check-floorplan: place-tl1_bank_group
+	$(call check_floorplan,$(call results,tl1_bank_group)/3_place.def,flow/tl1_bank_group/config.mk)
+
+check-floorplan-bad-layer: place-tl1_bank_group
+	! $(call check_floorplan,$(call results,tl1_bank_group)/3_place.def,tests/cases/bank_group_top_layer_m7.mk)
+
+# protocol models
+model:
+	$(MAKE) -C formal
+
+images:
+	for level in $(LEVELS); do \
+	  [ -f $(call results,$$level)/3_place.def ] && $(call layout_image,$$level,3_place) || true; \
+	done
+
+clean:
+	rm -rf $(addprefix build/,$(LEVELS))

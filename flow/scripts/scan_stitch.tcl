@@ -1,0 +1,167 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set strip [expr {round(10.0 * $dbu)}]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+
+# clock root of a flop, through buffers, inverters and clock gates
+proc clock_root {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+}
+
+proc output_net {block iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc add_buffer {block master name input output location} {
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# a buffer or tie cell left without loads goes, with the ties behind it
+proc remove_constant {inst} {
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output ne "" && $output ne "NULL"} {
+    return
+  }
+  set input ""
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    set input [[$inst findITerm A] getNet]
+  }
+  odb::dbInst_destroy $inst
+  if {$input ne "" && $input ne "NULL" && [llength [$input getITerms]] == 1 && [llength [$input getBTerms]] == 0} {
+    set driver [[lindex [$input getITerms] 0] getInst]
+    odb::dbNet_destroy $input
+    remove_constant $driver
+  }
+}
+
+# flops by clock domain, along a serpentine over 10 um strips
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {$root eq ""} {
+    error "scan stitch: no clock port found for [$inst getName]"
+  }
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $strip}]
+  set key [expr {$row % 2 ? -$x : $x}]
+  dict lappend domains $root [list $row $key $inst]
+}
+
+# scan inputs that nothing reads yet
+set free {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    lappend free $index
+  }
+}
+set free [lsort -integer $free]
+
+# Each domain gets at least one chain and the rest in proportion to its
+# flops. Domains take the free ports in order of clock name and port index,
+# so ctrl_clk gets the last one.
+set total 0
+dict for {root flops} $domains {
+  incr total [llength $flops]
+}
+set names [lsort [dict keys $domains]]
+set spare [expr {[llength $free] - [llength $names]}]
+if {$spare < 0} {
+  error "scan stitch: [llength $free] free scan ports for [llength $names] clock domains"
+}
+set counts {}
+foreach root $names {
+  dict set counts $root [expr {1 + int(double($spare) * [llength [dict get $domains $root]] / $total)}]
+}
+set left [expr {[llength $free] - [tcl::mathop::+ {*}[dict values $counts]]}]
+dict incr counts [lindex $names 0] $left
+
+# stitch, SI from the previous flop's QN, so every link inverts
+set next 0
+foreach root $names {
+  set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $domains $root]]] {lindex $entry 2}]
+  set chains [dict get $counts $root]
+  set length [expr {([llength $flops] + $chains - 1) / $chains}]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set index [lindex $free $next]
+    incr next
+    set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    set first [lindex $members 0]
+
+    set in_port [$block findBTerm "scan_in\[$index\]"]
+    set in_net [$in_port getNet]
+    if {$in_net eq "NULL"} {
+      set in_net [odb::dbNet_create $block "scan_in\[$index\]"]
+      $in_port connect $in_net
+    }
+    set link [odb::dbNet_create $block "scan_in_$index\_buffered"]
+    add_buffer $block $buffer_master "scan_in_$index\_buffer" $in_net $link [$first getLocation]
+
+    foreach inst $members {
+      [$inst findITerm SI] connect $link
+      set link [output_net $block [$inst findITerm QN] "[$inst getName]_scan"]
+    }
+
+    # The port leaves the constant that the RTL tied it to. Synthesis may
+    # have joined all tied ports on one net, so the port gets a net of its own.
+    set out_port [$block findBTerm "scan_out\[$index\]"]
+    set constant [$out_port getNet]
+    $out_port disconnect
+    set out_net [odb::dbNet_create $block "scan_out_$index\_chain"]
+    $out_port connect $out_net
+    if {[llength [$constant getBTerms]] == 0 && [llength [$constant getITerms]] == 1} {
+      set driver [[lindex [$constant getITerms] 0] getInst]
+      odb::dbNet_destroy $constant
+      remove_constant $driver
+    }
+    add_buffer $block $buffer_master "scan_out_$index\_buffer" $link $out_net [[lindex $members end] getLocation]
+    puts "scan chain $index: $root, [llength $members] flops"
+  }
+}
+
+# the new buffers join the supply nets
+global_connect

@@ -1,0 +1,54 @@
+flow_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+partition := $(flow_root)/build/tl1_bank_group/views
+
+export DESIGN_NAME = tl1_top
+export DESIGN_NICKNAME = tl1_top
+export PLATFORM = asap7
+
+# synthesis
+export VERILOG_FILES = $(sort $(wildcard $(flow_root)/rtl/*.sv))
+export SDC_FILE = $(flow_root)/constraints/tl1_top.sdc
+export SYNTH_NETLIST_FILES = $(flow_root)/build/tl1_top/synth.v
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x28.lef $(partition)/tl1_bank_group.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(partition)/tl1_bank_group_slow.lib
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(partition)/tl1_bank_group_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(partition)/tl1_bank_group_fast.lib
+
+# floorplan
+# An L of 600 x 375 um whose northeast 240 x 150 um is left to the texture
+# filter. The die is that polygon, so rows, cells and wires stay out of the notch.
+export DIE_AREA = 0 0 600 0 600 225 360 225 360 375 0 375
+export CORE_AREA = 0 0 600 0 600 225 360 225 360 375 0 375
+export MACRO_PLACEMENT_TCL = $(flow_root)/flow/scripts/top_macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACE_HALO = 2 2
+export POST_FLOORPLAN_TCL = $(flow_root)/flow/scripts/scan_replace.tcl
+export PDN_TCL = $(flow_root)/flow/scripts/top_pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(flow_root)/flow/scripts/top_pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(flow_root)/flow/scripts/scan_stitch.tcl
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree
+export PRE_CTS_TCL = $(flow_root)/flow/scripts/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(flow_root)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+export NUM_CORES = 4
