@@ -9,17 +9,55 @@ gds = "build/tl1_bank_group/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/tl1_bank_group.sdc"]
-vars = { SIGNOFF_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tl1_bank_group.sdc"]
-vars = { SIGNOFF_MODE = "shift" }
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-[[macro]]
-name = "fakeram7_64x28"
-model = ["tb/models/fakeram7_64x28.sv"]
+# boundary budgets of the partition, derived in the plan's Budgets section
+[[timing.port]]
+name = ["rst", "mirror_wr_*", "grant_*", "fill_wr_*"]
+modes = ["func"]
+input_ns = [0.0, 0.667]
+
+[[timing.port]]
+name = ["lanes*"]
+modes = ["func"]
+output_ns = [0.0, 0.667]
+
+[[timing.port]]
+name = ["fill_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.660]
+
+[[timing.port]]
+name = ["fill_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.900]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"

@@ -11,12 +11,10 @@ gds = "build/tl1_top/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/tl1_top.sdc"]
-vars = { SIGNOFF_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tl1_top.sdc"]
-vars = { SIGNOFF_MODE = "shift" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -35,4 +33,17 @@ lib = { slow = "build/tl1_bank_group/views/tl1_bank_group_slow.lib", typical = "
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ctrl_rst_n"]
+modes = ["func"]
 reason = "asynchronous resets at the pins, each synchronized on its own clock for assertion and release"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ctrl_rst_n"]
+modes = ["shift"]
+reason = "the resets are held inactive while the chains shift, and the synchronizers are not on a chain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
