@@ -676,9 +676,10 @@ module tl1_tag_stage (
       next_line_slot[l*9 +: 9] = {cmp_addr[l][1:0], cmp_addr[l][7:2], line_way[l]};
     end
 
+    // texel t = x*4+q goes to partition q's fields, pixel x
     for (int t = 0; t < 16; t++) begin
       line = texel_line[t];
-      next_fields[t*14 +: 14] = {taken[t], cmp_texel[t][3], cmp_addr[line][0], cmp_texel[t][2],
+      next_fields[((t % 4) * 4 + t / 4) * 14 +: 14] = {taken[t], cmp_texel[t][3], cmp_addr[line][0], cmp_texel[t][2],
                                  cmp_addr[line][7:2], line_way[line], cmp_addr[line][1], cmp_texel[t][1:0]};
     end
   end
@@ -745,7 +746,7 @@ module tl1_tag_stage (
   always_comb begin
     logic [15:0] texels_taken;
     for (int t = 0; t < 16; t++) begin
-      texels_taken[t] = enter_fields[t*14+13];
+      texels_taken[t] = enter_fields[((t % 4) * 4 + t / 4) * 14 + 13];
     end
     wb_texel_done = done_texels | texels_taken;
     for (int l = 0; l < 4; l++) begin
@@ -939,8 +940,9 @@ module tl1_tag_stage (
       else $error("texel %0d pending on a finished line", t);
     for (genvar u = t + 4; u < 16; u += 4) begin : g_pair
       one_row_per_bank: assert property (@(posedge clk) rst
-                                         || !(cmp_valid && taken[t] && taken[u] && next_fields[t*14+11 +: 2] == next_fields[u*14+11 +: 2])
-                                         || next_fields[t*14+2 +: 8] == next_fields[u*14+2 +: 8])
+                                         || !(cmp_valid && taken[t] && taken[u]
+                                              && next_fields[((t % 4) * 4 + t / 4) * 14 + 11 +: 2] == next_fields[((u % 4) * 4 + u / 4) * 14 + 11 +: 2])
+                                         || next_fields[((t % 4) * 4 + t / 4) * 14 + 2 +: 8] == next_fields[((u % 4) * 4 + u / 4) * 14 + 2 +: 8])
         else $error("texels %0d and %0d take one bank at two rows", t, u);
     end
   end
