@@ -1,4 +1,6 @@
 include tools/*.mk
+include scripts/ci.mk
+-include scripts/checks.mk
 
 LEVELS := tl1_bank_group tl1_top
 

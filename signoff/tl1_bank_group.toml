@@ -18,6 +18,12 @@ sdc = ["constraints/tl1_bank_group.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# the tag SRAM is not in the partition, but the bench that tests the
+# partition in place simulates the whole top
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
 # boundary budgets of the partition, derived in the plan's Budgets section
 [[timing.port]]
 name = ["rst", "mirror_wr_*", "grant_*", "fill_wr_*"]

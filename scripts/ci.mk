@@ -1,0 +1,17 @@
+# continuous integration: function checks of both levels, the partition through
+# placement with its floorplan checks, equivalence, and the early sign-off of both levels
+ci_out := build/ci
+
+.PHONY: ci ci-function ci-early
+ci:
+	scripts/ci.sh
+
+ci-function:
+	@mkdir -p $(ci_out)
+	signoff run signoff/tl1_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(ci_out)/tl1_top.function
+	signoff run signoff/tl1_bank_group.toml --only lock,design,bench,coverage,mutants -j 4 --out $(ci_out)/tl1_bank_group.function
+
+ci-early: place-tl1_bank_group synth-tl1_top
+	signoff run signoff/tl1_bank_group.toml -j 4 --out $(ci_out)/tl1_bank_group.early \
+	  --early $(call results,tl1_bank_group)/3_place.def
+	signoff run signoff/tl1_top.toml -j 4 --out $(ci_out)/tl1_top.early --early build/tl1_top/synth.v
