@@ -14,20 +14,20 @@ Structure
 The bench surrounds the design with models of its neighbours. Each is reset
 with the domain that it talks to, as the interface specification requires.
 
-========================  ==========================================================
-file                      content
-========================  ==========================================================
-``tb/tl1_tb.sv``          top module, the design, the runs and the figures
-``tb/tl1_clock_source``   ``clk`` and ``ctrl_clk`` from one process, reset phases,
-                          drive and sample strobes, cycle limit
-``tb/tl1_quad_source``    request sources of the four ports (core domain)
-``tb/tl1_texture_filter`` return monitor (core domain)
-``tb/tl1_miss_sink``      miss sink with optional back-pressure (core domain)
-``tb/tl1_fill_source``    fill source with credit count and held fills (core domain)
-``tb/tl1_axi_master``     AXI4-Lite master with register checks (control domain)
-``tb/tl1_tb_pkg.sv``      random source, texture layout and quad builders
-``model/tl1_ref_model``   reference model and scoreboard
-========================  ==========================================================
+============================  ========================================================
+file                          content
+============================  ========================================================
+``tb/tl1_tb.sv``              top module, the design, the runs and the figures
+``tb/tl1_clock_source.sv``    ``clk`` and ``ctrl_clk`` from one process, reset phases,
+                              drive and sample strobes, cycle limit
+``tb/tl1_quad_source.sv``     request sources of the four ports (core domain)
+``tb/tl1_texture_filter.sv``  return monitor (core domain)
+``tb/tl1_miss_sink.sv``       miss sink with optional back-pressure (core domain)
+``tb/tl1_fill_source.sv``     fill source with credit count and held fills (core domain)
+``tb/tl1_axi_master.sv``      AXI4-Lite master with register checks (control domain)
+``tb/tl1_tb_pkg.sv``          random source, texture layout and quad builders
+``model/tl1_ref_model.sv``    reference model and scoreboard
+============================  ========================================================
 
 ``clk`` runs at the period given by ``+period_ns`` (1.111 ns by default),
 and ``ctrl_clk`` at twice that period with its rising edges on every other
@@ -138,6 +138,7 @@ misses once and hits on every later lookup. ``REPLAY_COUNT`` is checked at 0
 after one-port hits and at 1 after two waiting quads that conflict in one
 bank become ready together. A run fails on any check, on a run longer than
 40,000 cycles, or when work waits and nothing is presented for 3,000 cycles.
+It prints its first 20 errors, or as many as ``+error_limit`` gives.
 
 Figures
 -------
@@ -176,7 +177,10 @@ What is not checked
 * The round-robin order of ``req_ready`` among ports that can take a quad,
   because queue room and replays are not visible at the ports.
 * Which way a miss replaces, the bank of each fill write, and whether a
-  macro is enabled without a read or write. The RTL assertions cover these.
+  macro is enabled without a read or write. These are left to assertions in
+  the RTL.
 * Counter wrap and a counter clear that meets an increment.
-* ``axi_wstrb``, which the design ignores, is always all ones.
+* A read and a write in flight at once, because the master makes one
+  access at a time. ``axi_wstrb``, which the design ignores, is always all
+  ones.
 * The scan ports, which are held at zero.

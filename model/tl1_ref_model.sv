@@ -53,7 +53,7 @@ package tl1_ref_model;
 
   // partition bank {j[1], b[0]} of texel k
   function automatic int texel_bank(quad_t quad, int k);
-    return {quad.texel_sel[k][3], texel_line(quad, k)[0]};
+    return int'({quad.texel_sel[k][3], texel_line(quad, k)[0]});
   endfunction
 
   function automatic texels_t expected_texels(quad_t quad);
