@@ -38,6 +38,17 @@ module tl1_admit (
   output logic          admit_idle
 );
 
+  // assertion guard
+  // Registers hold random values until the first reset, so the checks start
+  // with it. Synthesis drops this register, since only assertions read it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int PORTS = 4;
   localparam int DEPTH = 3;
   localparam int ENTRIES = PORTS * DEPTH;
@@ -373,23 +384,23 @@ module tl1_admit (
     end
   end
 
-  ready_onehot: assert property (@(posedge clk) rst || (req_ready & (req_ready - 4'd1)) == '0)
+  ready_onehot: assert property (@(posedge clk) !checks_on || rst || (req_ready & (req_ready - 4'd1)) == '0)
     else $error("req_ready given to more than one port: %b", req_ready);
-  accept_has_entry: assert property (@(posedge clk) rst || (accept_port & full) == '0)
+  accept_has_entry: assert property (@(posedge clk) !checks_on || rst || (accept_port & full) == '0)
     else $error("quad accepted into a full queue: %b", accept_port);
-  one_start: assert property (@(posedge clk) rst || !(accept && replay_planned))
+  one_start: assert property (@(posedge clk) !checks_on || rst || !(accept && replay_planned))
     else $error("accepted quad and replay start select together");
-  compare_is_head: assert property (@(posedge clk) rst || !cmp_valid || cmp_entry == entry_bit(cmp_port, head[cmp_port]))
+  compare_is_head: assert property (@(posedge clk) !checks_on || rst || !cmp_valid || cmp_entry == entry_bit(cmp_port, head[cmp_port]))
     else $error("port %0d passes compare out of order", cmp_port);
-  replaying_not_ready: assert property (@(posedge clk) rst || (req_ready & replaying) == '0)
+  replaying_not_ready: assert property (@(posedge clk) !checks_on || rst || (req_ready & replaying) == '0)
     else $error("req_ready given to a replaying port: %b", req_ready & replaying);
-  replaying_not_empty: assert property (@(posedge clk) rst || (replaying & empty) == '0)
+  replaying_not_empty: assert property (@(posedge clk) !checks_on || rst || (replaying & empty) == '0)
     else $error("port replays with an empty queue: %b", replaying & empty);
-  enter_has_slot: assert property (@(posedge clk) rst || !enter_valid || slot_free_count != 4'd0)
+  enter_has_slot: assert property (@(posedge clk) !checks_on || rst || !enter_valid || slot_free_count != 4'd0)
     else $error("pass enters with no free slot");
-  writeback_occupied: assert property (@(posedge clk) rst || !wb_valid || (wb_entry & occupied) == wb_entry)
+  writeback_occupied: assert property (@(posedge clk) !checks_on || rst || !wb_valid || (wb_entry & occupied) == wb_entry)
     else $error("deferral written back to a free queue entry: %b", wb_entry);
-  select_occupied: assert property (@(posedge clk) rst || !sel_busy || (sel_entry & occupied) == sel_entry)
+  select_occupied: assert property (@(posedge clk) !checks_on || rst || !sel_busy || (sel_entry & occupied) == sel_entry)
     else $error("select reads a free queue entry: %b", sel_entry);
 
 endmodule

@@ -31,6 +31,17 @@ module tl1_bank_group #(
   output logic [5:0]     scan_out
 );
 
+  // assertion guard
+  // Registers hold random values until the first reset, so the checks start
+  // with it. Synthesis drops this register, since only assertions read it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int MACROS = 2 * BANKS_PER_PARTITION;
 
   logic [3:0]            grant_valid_q;
@@ -289,14 +300,14 @@ module tl1_bank_group #(
   // a macro is enabled without a write only for a read that a lane takes
   // in the next cycle
   always_ff @(posedge clk) begin
-    if (!rst && !$past(rst) && !scan_en && !$past(scan_en)) begin
+    if (checks_on && !rst && !$past(rst) && !scan_en && !$past(scan_en)) begin
       assert (macro_used == $past(macro_ce & ~macro_write));
     end
   end
 
   // one row per bank, and no fill write into a bank that a lane reads
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_on && !rst) begin
       for (int lane = 0; lane < 16; lane++) begin
         if (request_valid[lane]) begin
           assert (request_row[lane] == bank_row[request_bank[lane]]);

@@ -30,6 +30,17 @@ module tl1_core_ctrl (
   output logic           credit_init
 );
 
+  // assertion guard
+  // Registers hold random values until the first reset, so the checks start
+  // with it. Synthesis drops this register, since only assertions read it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int STOP_CYCLES = 3;
 
   typedef enum logic [2:0] {
@@ -174,7 +185,7 @@ module tl1_core_ctrl (
 
     assign count[c] = value;
 
-    increment_in_range: assert property (@(posedge clk) rst || increment[c] <= 3'd4)
+    increment_in_range: assert property (@(posedge clk) !checks_on || rst || increment[c] <= 3'd4)
       else $error("counter %0d incremented by %0d", c, increment[c]);
   end
 
@@ -182,7 +193,7 @@ module tl1_core_ctrl (
   assign miss_count = count[1];
   assign replay_count = count[2];
 
-  cleared_when_drained: assert property (@(posedge clk) rst || !tag_clear_valid || drained)
+  cleared_when_drained: assert property (@(posedge clk) !checks_on || rst || !tag_clear_valid || drained)
     else $error("tag clear with work in flight");
 
 endmodule

@@ -45,6 +45,17 @@ module tl1_miss_table (
   input  logic           credit_init
 );
 
+  // assertion guard
+  // Registers hold random values until the first reset, so the checks start
+  // with it. Synthesis drops this register, since only assertions read it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int ENTRIES = 16;
   localparam int BUFFER_ENTRIES = 8;
 
@@ -332,31 +343,31 @@ module tl1_miss_table (
   assign sent_count = 5'(ENTRIES) - free_count - unsent_count - 5'(miss_valid);
   assign arriving_entry = 5'((5'(beat) + 5'(buffered_count) + 5'(fill_arrived)) >> 2);
 
-  alloc_packed: assert property (@(posedge clk) rst || alloc_valid inside {4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111})
+  alloc_packed: assert property (@(posedge clk) !checks_on || rst || alloc_valid inside {4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111})
     else $error("allocations not packed from 0: %b", alloc_valid);
-  alloc_into_free: assert property (@(posedge clk) rst || 5'(alloc_count) <= free_count)
+  alloc_into_free: assert property (@(posedge clk) !checks_on || rst || 5'(alloc_count) <= free_count)
     else $error("%0d allocations with %0d free entries", alloc_count, free_count);
-  tag_write_offered: assert property (@(posedge clk) rst || (tw_done & ~tw_valid) == '0)
+  tag_write_offered: assert property (@(posedge clk) !checks_on || rst || (tw_done & ~tw_valid) == '0)
     else $error("tag write done without an offer: %b", tw_done);
-  take_offered: assert property (@(posedge clk) rst || !fc_take || fc_valid)
+  take_offered: assert property (@(posedge clk) !checks_on || rst || !fc_take || fc_valid)
     else $error("fill write taken without a candidate");
-  beat_of_valid_miss: assert property (@(posedge clk) rst || !fc_valid || valid[head])
+  beat_of_valid_miss: assert property (@(posedge clk) !checks_on || rst || !fc_valid || valid[head])
     else $error("buffered beat for free miss entry %0d", head);
-  head_copy_current: assert property (@(posedge clk) rst || !fc_valid || head_slot == mt_line_slot[head * 9 +: 9])
+  head_copy_current: assert property (@(posedge clk) !checks_on || rst || !fc_valid || head_slot == mt_line_slot[head * 9 +: 9])
     else $error("line slot copy of miss entry %0d is stale", head);
-  credits_bounded: assert property (@(posedge clk) rst || held_credits <= 5'(BUFFER_ENTRIES))
+  credits_bounded: assert property (@(posedge clk) !checks_on || rst || held_credits <= 5'(BUFFER_ENTRIES))
     else $error("more than %0d fill credits outstanding", BUFFER_ENTRIES);
-  buffer_not_full: assert property (@(posedge clk) rst || !fill_valid || 5'(buffered_count) + 5'(fill_arrived) + 5'(credit_delay[0]) + 5'(credit_delay[1]) < 5'(BUFFER_ENTRIES))
+  buffer_not_full: assert property (@(posedge clk) !checks_on || rst || !fill_valid || 5'(buffered_count) + 5'(fill_arrived) + 5'(credit_delay[0]) + 5'(credit_delay[1]) < 5'(BUFFER_ENTRIES))
     else $error("fill beat with a full fill buffer");
-  fill_for_sent_miss: assert property (@(posedge clk) rst || !fill_valid || arriving_entry < sent_count)
+  fill_for_sent_miss: assert property (@(posedge clk) !checks_on || rst || !fill_valid || arriving_entry < sent_count)
     else $error("fill beat for a miss that was not sent");
 
   for (genvar n = 0; n < 4; n++) begin : g_alloc_check
-    alloc_slot_matches: assert property (@(posedge clk) rst || !alloc_valid[n] || alloc_line_slot[n * 9 + 1 +: 8] == {alloc_line_addr[n * 32 +: 2], alloc_line_addr[n * 32 + 2 +: 6]})
+    alloc_slot_matches: assert property (@(posedge clk) !checks_on || rst || !alloc_valid[n] || alloc_line_slot[n * 9 + 1 +: 8] == {alloc_line_addr[n * 32 +: 2], alloc_line_addr[n * 32 + 2 +: 6]})
       else $error("allocation %0d: line slot does not match its address", n);
   end
 
-  credit_init_idle: assert property (@(posedge clk) rst || !credit_init || held_credits == '0)
+  credit_init_idle: assert property (@(posedge clk) !checks_on || rst || !credit_init || held_credits == '0)
     else $error("credit_init with credits outstanding");
 
 endmodule

@@ -9,6 +9,17 @@ module tl1_return_stage (
   output logic [2047:0]  ret_texel
 );
 
+  // assertion guard
+  // Registers hold random values until the first reset, so the checks start
+  // with it. Synthesis drops this register, since only assertions read it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // a quad of this port is still being merged
   logic [3:0] merging;
 
@@ -47,7 +58,7 @@ module tl1_return_stage (
     assign ret_texel[p * 512 +: 512] = texels;
   end
 
-  last_with_valid: assert property (@(posedge clk) rst || (arrive_last & ~arrive_valid) == '0)
+  last_with_valid: assert property (@(posedge clk) !checks_on || rst || (arrive_last & ~arrive_valid) == '0)
     else $error("arrive_last without arrive_valid: %b", arrive_last);
 
 endmodule

@@ -47,6 +47,17 @@ module tl1_slot_table (
   output logic [2:0]     replay_inc
 );
 
+  // assertion guard
+  // Registers hold random values until the first reset, so the checks start
+  // with it. Synthesis drops this register, since only assertions read it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int SLOTS = 8;
   localparam int PAIRS = SLOTS * (SLOTS - 1) / 2;
   localparam int WATCHDOG_CYCLES = 2000;
@@ -405,15 +416,15 @@ module tl1_slot_table (
       assign references_fill[n] = line_valid[a][n] & (line_slot[a][n * 9 +: 9] == fill_line_slot);
     end
 
-    slot_granted_in_time: assert property (@(posedge clk) rst || ready_cycles < 11'(WATCHDOG_CYCLES))
+    slot_granted_in_time: assert property (@(posedge clk) !checks_on || rst || ready_cycles < 11'(WATCHDOG_CYCLES))
       else $error("slot %0d ready and not granted for %0d cycles", a, WATCHDOG_CYCLES);
-    fill_into_waiting_line: assert property (@(posedge clk) rst || !fc_take || !valid[a] || !(|references_fill) || wait_mask[a][fc_miss_entry])
+    fill_into_waiting_line: assert property (@(posedge clk) !checks_on || rst || !fc_take || !valid[a] || !(|references_fill) || wait_mask[a][fc_miss_entry])
       else $error("fill beat written into a line that slot %0d reads without waiting on miss %0d", a, fc_miss_entry);
-    wait_names_valid_miss: assert property (@(posedge clk) rst || !valid[a] || (wait_mask[a] & ~mt_valid) == '0)
+    wait_names_valid_miss: assert property (@(posedge clk) !checks_on || rst || !valid[a] || (wait_mask[a] & ~mt_valid) == '0)
       else $error("slot %0d waits on a free miss table entry", a);
-    granted_off_fill_bank: assert property (@(posedge clk) rst || !fc_take || !grant[a] || !uses_bank[a][fc_bank])
+    granted_off_fill_bank: assert property (@(posedge clk) !checks_on || rst || !fc_take || !grant[a] || !uses_bank[a][fc_bank])
       else $error("slot %0d granted on the bank of the fill write", a);
-    fill_bar_holds: assert property (@(posedge clk) rst || !(eligible[a] && fill_bar[a]) || !fill_hit[a])
+    fill_bar_holds: assert property (@(posedge clk) !checks_on || rst || !(eligible[a] && fill_bar[a]) || !fill_hit[a])
       else $error("slot %0d lost to a fill write twice", a);
   end
 
@@ -423,7 +434,7 @@ module tl1_slot_table (
     assign enter_references_fill[n] = enter_line_valid[n] & (enter_line_slot[n * 9 +: 9] == fill_line_slot);
   end
 
-  enter_fill_wait: assert property (@(posedge clk) rst || !fc_take || !enter_valid || !(|enter_references_fill) || enter_wait[fc_miss_entry])
+  enter_fill_wait: assert property (@(posedge clk) !checks_on || rst || !fc_take || !enter_valid || !(|enter_references_fill) || enter_wait[fc_miss_entry])
     else $error("fill beat written into a line that the entering pass reads without waiting on miss %0d", fc_miss_entry);
 
   for (genvar p = 0; p < 4; p++) begin : g_port_check
@@ -433,13 +444,13 @@ module tl1_slot_table (
       assign port_grants[a] = grant[a] & (slot_port[a] == 2'(p));
     end
 
-    one_grant_per_port: assert property (@(posedge clk) rst || (port_grants & (port_grants - 1'b1)) == '0)
+    one_grant_per_port: assert property (@(posedge clk) !checks_on || rst || (port_grants & (port_grants - 1'b1)) == '0)
       else $error("port %0d granted twice", p);
   end
 
-  enter_into_free_slot: assert property (@(posedge clk) rst || !enter_valid || free_first != '0)
+  enter_into_free_slot: assert property (@(posedge clk) !checks_on || rst || !enter_valid || free_first != '0)
     else $error("pass entered with no free slot");
-  one_row_per_bank: assert property (@(posedge clk) rst || !enter_valid || enter_row_clash == '0)
+  one_row_per_bank: assert property (@(posedge clk) !checks_on || rst || !enter_valid || enter_row_clash == '0)
     else $error("entering pass reads two rows of one bank");
 
 endmodule

@@ -59,6 +59,17 @@ module tl1_tag_stage (
   output logic          pipe_empty
 );
 
+  // assertion guard
+  // Registers hold random values until the first reset, so the checks start
+  // with it. Synthesis drops this register, since only assertions read it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   logic [7:0][27:0] tag_rdata;
 
   // quad in select
@@ -909,37 +920,37 @@ module tl1_tag_stage (
   end
 
   // invariants
-  start_on_free_select: assert property (@(posedge clk) rst || !start_valid || last_round)
+  start_on_free_select: assert property (@(posedge clk) !checks_on || rst || !start_valid || last_round)
     else $error("quad started while select still has lookups");
-  tag_clear_idle: assert property (@(posedge clk) rst || !tag_clear_valid || !sel_busy && !cmp_valid)
+  tag_clear_idle: assert property (@(posedge clk) !checks_on || rst || !tag_clear_valid || !sel_busy && !cmp_valid)
     else $error("tag clear while a quad is in select or compare");
-  write_not_read: assert property (@(posedge clk) rst || (tw_done & sram_read) == '0)
+  write_not_read: assert property (@(posedge clk) !checks_on || rst || (tw_done & sram_read) == '0)
     else $error("tag write and select read on one SRAM: %b", tw_done & sram_read);
-  alloc_within_free: assert property (@(posedge clk) rst || $countones(alloc_valid) <= 32'(mt_free_count))
+  alloc_within_free: assert property (@(posedge clk) !checks_on || rst || $countones(alloc_valid) <= 32'(mt_free_count))
     else $error("%0d allocations with %0d free miss entries", $countones(alloc_valid), mt_free_count);
 
   for (genvar l = 0; l < 4; l++) begin : g_check_line
-    one_way_hit: assert property (@(posedge clk) rst || !cmp_valid || !unique_line[l]
+    one_way_hit: assert property (@(posedge clk) !checks_on || rst || !cmp_valid || !unique_line[l]
                                   || !(hit_way[l][0] && hit_way[l][1]))
       else $error("line %0d hits both ways", l);
-    victim_unreferenced: assert property (@(posedge clk) rst || !cmp_valid || !alloc[l] || !external_ref[l][alloc_way[l]])
+    victim_unreferenced: assert property (@(posedge clk) !checks_on || rst || !cmp_valid || !alloc[l] || !external_ref[l][alloc_way[l]])
       else $error("line %0d evicts a referenced way", l);
-    spare_bits_zero: assert property (@(posedge clk) rst || !(cmp_valid && active[l] && !cmp_captured[l])
+    spare_bits_zero: assert property (@(posedge clk) !checks_on || rst || !(cmp_valid && active[l] && !cmp_captured[l])
                                       || (tag_rdata[{cmp_addr[l][1:0], 1'b0}][27:25] == '0
                                           && tag_rdata[{cmp_addr[l][1:0], 1'b1}][27:25] == '0))
       else $error("tag word of line %0d has spare bits set", l);
     for (genvar w = 0; w < 2; w++) begin : g_way
-      one_entry_per_line_slot: assert property (@(posedge clk) rst || !sel_busy
+      one_entry_per_line_slot: assert property (@(posedge clk) !checks_on || rst || !sel_busy
                                                 || (pre_entry_match[l][w] & (pre_entry_match[l][w] - 16'd1)) == '0)
         else $error("two miss entries hold one line slot: %b", pre_entry_match[l][w]);
     end
   end
 
   for (genvar t = 0; t < 16; t++) begin : g_check_texel
-    texel_line_open: assert property (@(posedge clk) rst || !cmp_valid || !cmp_texel_need[t] || !cmp_old_line_done[texel_line[t]])
+    texel_line_open: assert property (@(posedge clk) !checks_on || rst || !cmp_valid || !cmp_texel_need[t] || !cmp_old_line_done[texel_line[t]])
       else $error("texel %0d pending on a finished line", t);
     for (genvar u = t + 4; u < 16; u += 4) begin : g_pair
-      one_row_per_bank: assert property (@(posedge clk) rst
+      one_row_per_bank: assert property (@(posedge clk) !checks_on || rst
                                          || !(cmp_valid && taken[t] && taken[u]
                                               && next_fields[((t % 4) * 4 + t / 4) * 14 + 11 +: 2] == next_fields[((u % 4) * 4 + u / 4) * 14 + 11 +: 2])
                                          || next_fields[((t % 4) * 4 + t / 4) * 14 + 2 +: 8] == next_fields[((u % 4) * 4 + u / 4) * 14 + 2 +: 8])
