@@ -1,0 +1,138 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import os
+import re
+import struct
+import sys
+import zlib
+
+import numpy
+
+
+class MapError(Exception):
+    pass
+
+
+def column(header, patterns, path):
+    for pattern in patterns:
+        for index, name in enumerate(header):
+            if re.fullmatch(pattern, name.strip().lower()):
+                return index
+    raise MapError(f"{path}: no column like {patterns[0]} in {','.join(header)}")
+
+
+def read_voltages(path):
+    """Points (x_um, y_um, volts) of a voltage table; segments count at their middle."""
+    if not os.path.exists(path):
+        raise MapError(f"missing {path}")
+    with open(path, newline="") as table:
+        rows = list(csv.reader(table))
+    if len(rows) < 2:
+        raise MapError(f"{path}: no rows")
+    header = rows[0]
+    volts = column(header, [r"v(olt(age|s))?(_v)?", r"voltage.*"], path)
+    try:
+        xs = [column(header, [r"x(_um)?"], path)]
+        ys = [column(header, [r"y(_um)?"], path)]
+    except MapError:
+        xs = [column(header, [r"x0(_um)?", r"x1(_um)?"], path), column(header, [r"x1(_um)?", r"x2(_um)?"], path)]
+        ys = [column(header, [r"y0(_um)?", r"y1(_um)?"], path), column(header, [r"y1(_um)?", r"y2(_um)?"], path)]
+    points = []
+    for number, row in enumerate(rows[1:], start=2):
+        if not row:
+            continue
+        try:
+            x = sum(float(row[index]) for index in xs) / len(xs)
+            y = sum(float(row[index]) for index in ys) / len(ys)
+            points.append((x, y, float(row[volts])))
+        except (ValueError, IndexError):
+            raise MapError(f"{path}:{number}: cannot read {','.join(row)[:80]}")
+    return numpy.array(points)
+
+
+def write_png(path, pixels):
+    height, width, _ = pixels.shape
+    raw = b"".join(b"\x00" + pixels[row].tobytes() for row in range(height - 1, -1, -1))
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+    with open(path, "wb") as image:
+        image.write(b"\x89PNG\r\n\x1a\n")
+        image.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        image.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        image.write(chunk(b"IEND", b""))
+
+
+def draw(points, drops, path, scale_um):
+    """Worst drop of each pixel, from blue (none) to red (the worst), on white."""
+    x0, y0 = points[:, 0].min(), points[:, 1].min()
+    # keep the picture within 2,000 pixels a side
+    extent = max(points[:, 0].max() - x0, points[:, 1].max() - y0)
+    scale_um = max(scale_um, extent / 2000.0)
+    width = int((points[:, 0].max() - x0) / scale_um) + 1
+    height = int((points[:, 1].max() - y0) / scale_um) + 1
+    worst = numpy.full((height, width), -1.0)
+    columns = ((points[:, 0] - x0) / scale_um).astype(int)
+    rows = ((points[:, 1] - y0) / scale_um).astype(int)
+    numpy.maximum.at(worst, (rows, columns), drops)
+    top = drops.max() if drops.max() > 0 else 1.0
+    level = numpy.clip(worst / top, 0.0, 1.0)
+    pixels = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
+    filled = worst >= 0
+    pixels[..., 0][filled] = (255 * level[filled]).astype(numpy.uint8)
+    pixels[..., 1][filled] = (255 * (1 - numpy.abs(2 * level[filled] - 1))).astype(numpy.uint8)
+    pixels[..., 2][filled] = (255 * (1 - level[filled])).astype(numpy.uint8)
+    write_png(path, pixels)
+    return width, height
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top-dir", required=True, help="sign-off output of the top")
+    parser.add_argument("--partition-dir", required=True, help="sign-off output of the partition")
+    parser.add_argument("--supply", type=float, default=0.7, help="VDD of the power corner")
+    parser.add_argument("--power-scale", type=float, default=1.25)
+    parser.add_argument("--max-pct", type=float, default=3.0)
+    parser.add_argument("--scale-um", type=float, default=1.0)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    failures = []
+    figures = []
+    for rail in ("VDD", "VSS"):
+        try:
+            top = read_voltages(os.path.join(args.top_dir, "ir", f"{rail}.voltage.csv"))
+            partition = read_voltages(os.path.join(args.partition_dir, "ir", f"{rail}.voltage.csv"))
+        except (OSError, MapError) as error:
+            print(error)
+            failures.append(f"{rail} not read")
+            continue
+        drops = []
+        # a static drop grows with the current, so the drop at 1.25 times the
+        # sign-off power is 1.25 times the drop that sign-off found
+        for points in (top, partition):
+            drop = args.supply - points[:, 2] if rail == "VDD" else points[:, 2]
+            drops.append(drop * args.power_scale)
+        image = os.path.join(args.out, f"ir_{rail}.png")
+        width, height = draw(top, drops[0], image, args.scale_um)
+        worst_pct = 100.0 * (drops[0].max() + drops[1].max()) / args.supply
+        print(f"{rail}: top {1000 * drops[0].max():.1f} mV, partition {1000 * drops[1].max():.1f} mV, "
+              f"together {worst_pct:.2f}% at {args.power_scale:g} times sign-off power; {image} ({width} x {height})")
+        figures.append(f"{rail} {worst_pct:.2f}%")
+        if worst_pct > args.max_pct:
+            failures.append(f"{rail} drops {worst_pct:.2f}%")
+
+    for failure in failures:
+        print(failure)
+    verdict = "FAIL" if failures else "PASS"
+    print(f"ir map {verdict}: worst static drop, top and partition added, "
+          f"{', '.join(figures) or 'not measured'} (at most {args.max_pct:g}%, estimate); "
+          f"{args.top_dir}, {args.partition_dir}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,3 @@
+module tl1_top (clk);
+  input clk;
+endmodule
