@@ -37,8 +37,7 @@ Plan review
      - Mirror entries are written one cycle after the slot and read two
        cycles after the grant.
      - ``+test=hit_stream`` with lowest-index slot reuse and ``+test=drain``
-       with seven slots occupied, texel by texel (planned). Pipeline model,
-       fault 1.
+       with every slot occupied, texel by texel. Pipeline model, fault 1.
    * - DR2
      - Quad Y hits line A while A's last beat is written in Y's compare or
        enter cycle. Y keeps the wait bit, nothing clears it, and its port
@@ -48,8 +47,8 @@ Plan review
        compare and enter, and a miss table entry is not reused while a
        wait bit can name it.
      - ``+test=hazards`` with the last beat in Y's select, compare, enter
-       and grant cycles, and ``+test=random`` with short fill latency
-       (planned). Assertions ``slot_granted_in_time`` and
+       and grant cycles, and ``+test=random`` with short fill latency.
+       Assertions ``slot_granted_in_time`` and
        ``wait_names_valid_miss``. Pipeline model, fault 2.
    * - DR3
      - A quad hits 0x100 in way 0 and misses 0x200 in the same set with the
@@ -59,7 +58,9 @@ Plan review
      - Replacement skips every way referenced by an occupied slot, an
        outstanding miss, the quad in enter, or any line of the quad in
        compare, hits included.
-     - ``+test=hazards`` with both cases, bit-exact (planned). Assertions
+     - ``+test=hazards`` with both cases, bit-exact, and case B in every
+       tag bank, line position and way, checking that no miss is sent
+       while both ways are held. Assertions
        ``fill_into_waiting_line`` and ``enter_fill_wait``. Pipeline model,
        fault 3.
    * - DR4
@@ -72,8 +73,9 @@ Plan review
        while a slot is free counting the quads in flight. A slot loses at
        most one cycle to fills. Refined further by DR14 and DR16.
      - ``FIGURE hit_latency_cycles`` at most 10 over every run, in
-       ``+test=full_load``, a several-port ``+test=hit_stream`` and a
-       slots-full case (planned). Sign-off ``goals``.
+       ``+test=full_load``, the isolated hits beside busy ports in
+       ``+test=hit_stream`` and the slots-full case in ``+test=drain``.
+       Sign-off ``goals``.
    * - DR5
      - Port 0 holds S0 waiting on a miss and a ready S1 on bank 2 row 17,
        and port 1 holds S2 on bank 2 row 40. S1 is older and blocks S2,
@@ -81,8 +83,9 @@ Plan review
      - serious
      - Only an eligible slot, ready and the oldest of its port, can block a
        younger one.
-     - ``+test=hazards`` with S2 granted the cycle after it enters, and
-       ``FIGURE peak_quads_per_cycle`` from ``+test=drain`` (planned).
+     - ``+test=hazards`` with S2 presented within the latency limit, and
+       ``FIGURE peak_quads_per_cycle`` from ``+test=drain``, which also
+       checks the grant cycle of every pair of slots.
    * - DR6
      - The platform's 256x128 simulation view ORs a write into the old
        word and drives X after a cycle with ``ce_in`` low, and the 64x28
@@ -90,11 +93,12 @@ Plan review
      - serious
      - The project's own models of both macros overwrite on write and
        serve every bench, gate-level and mutant run.
-     - A fill right after reset and a refill whose new line has zeros where
-       the old had ones, in ``+test=hazards``, and ``+test=random`` over
-       more lines than the cache holds (planned). The reference model gives
-       complementary data to lines that differ only in address bit 8. Sign-off ``bench`` and
-       ``gatesim``, and the four-state simulation (planned).
+     - A fill right after reset in every run, a refill whose new line has
+       zeros where the old had ones in ``+test=hazards``, and
+       ``+test=random +seed=2`` over more lines than the cache holds. The
+       reference model gives complementary data to lines that differ only
+       in address bit 8. Sign-off ``bench`` and ``gatesim``, and the
+       four-state simulation (planned).
    * - DR7
      - ``ctrl_rst_n`` falls 500 ps before a ``ctrl_clk`` edge while
        ``axi_awvalid`` and ``axi_wvalid`` are high. Both handshakes
@@ -105,7 +109,7 @@ Plan review
        readies fall one cycle before the logic resets, and the control
        domain reads a registered core reset state.
      - ``+test=resets`` with resets at swept phases of both clocks while
-       every port is busy (planned). Sign-off ``crossings``.
+       every port is busy. Sign-off ``crossings``.
    * - DR8
      - The SRAM Liberty charges each macro in every clock cycle, enabled or
        not, so subtracting it from the stated figures gives negative power
@@ -140,7 +144,7 @@ Plan review
      - Fewer than four banks needs a new mapping, and only 4 is legal until
        it exists.
      - ``+test=hit_stream`` at the chosen bank count, reading
-       ``FIGURE hit_quads_per_cycle`` (planned).
+       ``FIGURE hit_quads_per_cycle``.
    * - DR12
      - A ``ctrl_clk`` 20 ps early at FF breaks the hold of a
        control-to-core path repaired to the 8 ps margin, which the block's
@@ -158,7 +162,7 @@ Plan review
        and ``PORT_ENABLE`` answer OKAY during a core reset.
      - ``+test=resets`` reads both in the first control cycle after a
        control-only reset during an invalidate and during a held core
-       reset (planned).
+       reset.
 
 Second review of the plan
 -------------------------
@@ -182,8 +186,8 @@ Second review of the plan
        finish goes back to its queue and is replayed while other ports'
        quads pass it, and admission reserves the select cycles of every
        accepted quad, so the tag stage is never held.
-     - ``+test=hazards`` with this case from one port and from two
-       (planned). Assertions ``accept_has_entry`` and
+     - ``+test=hazards`` with this case from one port and from two.
+       Assertions ``accept_has_entry`` and
        ``replaying_not_ready``. Pipeline model.
    * - DR15
      - A quad for set 5 is accepted in cycle 0 and an invalidate stops
@@ -194,7 +198,7 @@ Second review of the plan
      - The invalidate also waits for the ingress queues and the select,
        compare and enter stages to be empty.
      - ``+test=control`` with the invalidate written in the cycles around
-       an accept (planned). Assertion ``cleared_when_drained``.
+       an accept. Assertion ``cleared_when_drained``.
    * - DR16
      - A hit needs banks 0 and 2 while a fill streams into banks 0 and 2.
        It loses to beat 1 in cycle 4 and to beat 2 in cycle 5, and is
@@ -204,7 +208,7 @@ Second review of the plan
        every bank that it uses until it is granted. No accepted quad waits
        for select (DR14), so the worst case is 9 + 1 = 10 cycles.
      - ``+test=hazards`` with this case, and ``FIGURE hit_latency_cycles``
-       under ``+test=full_load`` with fills streaming (planned). Assertion
+       under ``+test=full_load`` with fills streaming. Assertion
        ``fill_bar_holds``.
    * - DR17
      - A control reset discards a write address while the master still
@@ -217,7 +221,7 @@ Second review of the plan
        fill source and miss sink with the core domain.
      - ``+test=resets``, with the bench's neighbour models reset with their
        domain, checking that no handshake completes during a reset and that
-       the first access after it is served (planned).
+       the first access after it is served.
 
 Findings from the specification
 -------------------------------
@@ -242,7 +246,7 @@ Findings from the specification
      - A quad that needs more than one lookup in a tag bank counts as a
        conflict and is outside the latency limit, as the microarchitecture
        manual states and the plan's definition now says.
-     - The reference model's qualifying rule, and ``+test=random`` (planned).
+     - The reference model's qualifying rule, and ``+test=random``.
    * - DR19
      - Quad X misses line A, and quad Y of another port hits A one cycle
        later through the miss table bypass. Y hits all its lines, takes one
@@ -250,7 +254,8 @@ Findings from the specification
      - minor
      - The latency limit covers only hits on lines whose fill had been
        completely written when the quad was accepted.
-     - The reference model's qualifying rule (planned in the bench).
+     - The reference model's qualifying rule, which counts a line as
+       present only once every credit of its fill has returned.
    * - DR20
      - Port 0 is disabled and its source keeps ``req_valid`` high, and port
        1 is valid. If the round-robin picks port 0 among the valid ports and
@@ -262,7 +267,7 @@ Findings from the specification
        replaying and have queue room, as the interface specification
        states.
      - ``+test=control`` disabling a port with its valid held high while
-       another port streams (planned). Assertion ``ready_onehot``.
+       another port streams. Assertion ``ready_onehot``.
    * - DR21
      - A quad with no valid line has zero lookup rounds, so no select cycle
        is defined for it, and compare resolves and takes nothing. It is
@@ -273,7 +278,7 @@ Findings from the specification
        nothing of its quad enters a slot even with no texel, so the quad is
        presented once with zero texels.
      - ``+test=hazards`` with a quad with no valid line and a quad split on
-       bank rows (planned).
+       bank rows.
    * - DR22
      - Port 0 alone sends A, B and C in cycles 0 to 2. Compare sends A back
        in cycle 2 and B is squashed in select, but C, accepted in cycle 2,
@@ -284,7 +289,7 @@ Findings from the specification
      - A quad accepted in the cycle in which compare sends back a quad of
        its port is not issued to select. It waits in the queue and is
        replayed in order.
-     - ``+test=hazards`` with this case (planned). Assertion
+     - ``+test=hazards`` with this case. Assertion
        ``compare_is_head``. Pipeline model, fault 5.
    * - DR23
      - One slot is free. In cycle t admission plans a replay for select in
@@ -295,7 +300,8 @@ Findings from the specification
      - serious
      - The planned replay counts as a quad in flight, and a replay is
        planned only while a slot is free for it.
-     - ``+test=drain`` and ``+test=random`` with slots full (planned).
+     - ``+test=drain`` with every slot held while a hit is offered, and
+       ``+test=random``.
        Assertions ``enter_has_slot`` and ``enter_into_free_slot``. Pipeline
        model, fault 6.
    * - DR24

@@ -63,11 +63,16 @@ plusargs                   content
 ``+test=idle``             2,000 cycles with no requests between short bursts of hits.
 ``+test=hit_stream``       256 conflict-free hits on port 0, then 256 over the four ports in
                            turn, each measured for its rate. Then isolated hits on port 0
-                           while one and then three other ports stream (DR4).
+                           while one and then three other ports stream (DR4), and a quad
+                           split on bank rows offered on port 0 while port 1 streams.
 ``+test=drain``            Three rounds of twelve quads of all ports that wait on the lines
                            of a fresh block with fills held, then released together. Then
                            every slot held by a waiting quad while a hit is offered (DR4,
-                           DR23).
+                           DR23). Then nine rounds of eight quads that wait on one line,
+                           taken one at a time in a set port order, four of them after the
+                           quads of an earlier line have left some slots, so that every
+                           pair of slots of different ports is granted together with either
+                           slot the older.
 ``+test=random +seed=1``   Random quads over few sets and many tags (deferrals, evictions,
                            split quads, repeated lines, quads with no valid line or texel)
                            and bilinear quads with conflicts, with random fill latency and
@@ -76,13 +81,20 @@ plusargs                   content
 ``+test=random +seed=2``   As seed 1, with a sweep over 540 lines, more than the cache holds.
 ``+test=resets``           Eight core resets and eight control resets, each alone, asserted
                            and released at phases swept over the clock period while every
-                           port is busy, a control reset during an invalidate (DR7, DR13,
-                           DR17).
+                           port is busy, with a write as the first control access after
+                           every other control reset, and a control reset during an
+                           invalidate (DR7, DR13, DR17). Then seven core resets that meet a
+                           quad in each stage of the hub, each followed by eight quads that
+                           wait on one line.
 ``+test=control``          Register reset values, write orders, unmapped addresses, exact
                            counters, port enables (DR20), invalidates with quads offered and
                            an invalidate written in the cycles around an acceptance (DR15).
-``+test=hazards``          Directed cases DR2, DR3 (both cases), DR5, DR6, DR14 (one and two
-                           ports), DR16, DR21 and DR22.
+``+test=hazards``          Directed cases DR2, DR3 (both cases, case B in every tag bank and
+                           line position and with the held line in either way), DR5, DR6,
+                           DR14 (one and two ports), DR16, DR21 and DR22. Lookups, in each
+                           line position, of the sets that the previous compare cycle
+                           allocated, and split quads of two and three ports accepted in
+                           consecutive cycles.
 =========================  =================================================================
 
 ``full_load``, ``quarter_load`` and ``idle`` also print ``FIGURE
@@ -113,6 +125,11 @@ These hold in every run:
   data is presented in the cycle after the read address is taken, data is
   zero with SLVERR, unnamed bits read zero, ``PORT_ENABLE`` reads what was
   last written, and responses hold until taken.
+* Every AXI access is answered within 64 ``ctrl_clk`` cycles. Once a
+  write's address or data has been taken, ``axi_awready`` or ``axi_wready``
+  stays low until the write response is accepted, and ``axi_arready`` stays
+  low from a read address handshake until the read data is accepted,
+  because the slave takes one write and one read at a time.
 
 Resets are checked against the table of the interface specification, with
 edges counted from the assertion of each reset:
@@ -131,6 +148,23 @@ surely in reset from the fourth ``ctrl_clk`` edge after ``rst_n`` falls
 until 64 ``clk`` cycles after it rises, and as surely running from the first
 credit after that. ``INVALIDATE`` and the counters must answer SLVERR in the
 first window and OKAY in the second.
+
+Some directed cases check exact cycles that follow from the arbitration and
+admission rules of the microarchitecture manual:
+
+* When eight quads that wait on one line become ready together, the quad
+  with n older quads of its own port is presented n cycles after the first,
+  because each cycle grants the oldest quad of every port and same-row reads
+  never conflict. ``REPLAY_COUNT`` stays at 0.
+* A quad split on bank rows, offered while another port is valid in every
+  cycle, takes exactly one ``req_ready`` of its own and one cycle without
+  any for its retry.
+* Identical split quads of two or three ports, accepted in consecutive
+  cycles, are retried in turn and presented as many cycles apart as they
+  were accepted.
+* With both ways of a set held, one by a waiting quad and one by an
+  outstanding miss, no miss is sent for another line of that set until the
+  held fills are released.
 
 The counters are compared with the model while no set has met more than two
 lines since the last reset or invalidate, because each distinct line then
@@ -184,3 +218,108 @@ What is not checked
   access at a time. ``axi_wstrb``, which the design ignores, is always all
   ones.
 * The scan ports, which are held at zero.
+
+Own checks
+----------
+
+The sign-off command does not measure the targets below, so the project
+checks them with its own scripts (``scripts/checks``). ``make own-checks``
+runs them all and ends with the count of passed and failed checks. Each
+prints one line with PASS or FAIL and its figure, and fails when an input,
+a report line or a tool is missing. ``make own-checks-bad`` runs each one on
+a bad input kept in ``tests/cases/checks`` and passes only if every one
+fails.
+
+=======================  =====================================================  ================================
+target                   measures                                               limit
+=======================  =====================================================  ================================
+``check-four-state``     control outputs of ``tl1_top`` (``req_ready``,          none unknown after both resets
+                         ``ret_valid``, ``miss_valid``, ``fill_credit``, the     end, no simulator error after
+                         AXI ready and valid outputs) in four-state runs of      them, bench passes
+                         ``idle`` and ``resets``
+``check-macro-enables``  enables, reads and writes of each of the 40 macros in   no enable without a read or
+                         ``full_load``, ``quarter_load`` and ``idle``, and the   write
+                         highest enable rate of each macro kind in
+                         ``full_load``
+``check-gated-flops``    flops whose clock comes from a clock gate, in each      at least 92% at every level
+                         synthesized netlist and in the block (four partitions
+                         and the top)
+``check-slvt``           SLVT cells among the standard cells of the last         at most 35% at every level
+                         layout of each level (the synthesized netlist before
+                         placement) and of the block
+``check-power``          standard-cell power at TT of the three workloads        idle at most 15% and
+                         over their windows                                      quarter load at most 40% of
+                                                                                 full load
+``check-utilization``    partition utilization (cells, taps and macros over      43% to 50% (planned 46%),
+                         the core) and the channels between the partitions in    channels at most 12 um
+                         the top's layout
+``check-scan-shift``     a pattern shifted through every chain of each level's   6 chains in the partition, 40
+                         stitched netlist with ``scan_en`` high                  at the top, every scan flop on
+                                                                                 one chain
+``check-flat-timing``    setup and hold WNS of the routed levels linked flat,    no negative slack
+                         in ``func`` and ``shift`` at the slow and fast corners
+``check-ir-map``         worst static drop of each rail at 1.25 times the        at most 3%, top and partition
+                         sign-off power, with a map of the top                   added
+=======================  =====================================================  ================================
+
+Simulation runs
+~~~~~~~~~~~~~~~
+
+The checks simulate the unchanged testbench on the RTL in four states and
+take the signals they need from a dump of the whole design. The macros use
+the models in ``tb/models``, and the clock gate cell has a behavioural model
+of its own (``scripts/checks/icg_model.v``), which latches the enable while
+the clock is low. The design's assertions that read the reset fire on
+unknown values in the first clock edges, before the reset synchronizers have
+filled. These errors are counted and listed but do not fail a check, because
+they fall inside the power-on reset. Any error after both resets have ended
+fails ``check-four-state``.
+
+A data macro's read counts only when a lane takes that macro's word in the
+next cycle. A tag macro's read counts when the select stage looks up its
+bank. The enable rate of a macro is its enabled cycles over the cycles of the
+run's window (``window_start_ns`` to ``window_end_ns``). The power
+configuration's ``macro_mw`` for a macro kind is its macro power from the
+section Budgets of the plan scaled by this rate, and is an estimate.
+
+Power
+~~~~~
+
+Power is computed on the last layout of each level, with the TT Liberty, the
+functional constraints and propagated clocks. A routed layout is read with
+its extracted parasitics, a placed one with parasitics estimated from
+placement. Activity comes from the RTL runs: every flop of the layout is
+paired with its register by name and takes that register's toggle rate and
+duty over the window, every clock gate takes the duty of its enable, and the
+inputs take their ports' activity. The rest is propagated. Each partition
+copy is computed with its own activity and added to the top's own cells.
+Macro power is left out. Flops whose register is not in the dump (those of
+unpacked arrays when the simulator does not dump them, and registers renamed
+since the netlist was written) are propagated, and their count is printed.
+
+Scan shift
+~~~~~~~~~~
+
+Each level's stitched netlist (the routed netlist, or the last DEF written
+to Verilog) is built in Verilator with cell models read from the kit's
+Liberty and the clock gate's own model, from a random start. A testbench
+drives a different pseudo-random sequence into every ``scan_in`` for about
+four times the mean chain length, with ``scan_en`` high and every other
+input at its inactive level. A chain passes when its ``scan_out`` repeats
+the sequence, inverted or not, after a fixed number of cycles, which is its
+length. The lengths must add up to the number of scan flops, which shows
+that every scan flop sits on exactly one chain. At the top, the partitions'
+chains are shifted through the top's pins.
+
+Flat timing and IR
+~~~~~~~~~~~~~~~~~~
+
+Flat timing links the top's routed netlist with the partition's, reads each
+level's parasitics (the partition's once for every copy), and reads the
+top's constraints after the parasitics, so that the port budgets count from
+the built tree. It fails until both levels are routed. The IR map reads the
+voltage tables of both rails from the sign-off runs of the top and the
+partition. A static drop is proportional to the current, so the drop at 1.25
+times the sign-off power is 1.25 times the one found, and the two levels'
+drops add. The maps (``build/checks/ir/ir_VDD.png`` and ``ir_VSS.png``) show
+the worst drop of each square micrometre of the top.

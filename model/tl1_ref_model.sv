@@ -184,6 +184,8 @@ package tl1_ref_model;
     int          present_in_cycle = 0;
     int          last_latency[PORTS];
     int unsigned last_presented[PORTS];
+    int unsigned accept_cycle[int];
+    int unsigned present_cycle[int];
 
     // counter model
     bit          counters_exact = 1;
@@ -233,6 +235,7 @@ package tl1_ref_model;
 
     function void quad_accepted(int port, quad_t quad);
       quad_record record;
+      accept_cycle[next_id] = now;
       record = new(next_id++, port, quad, now);
       record.candidate = outstanding[port].size() == 0 && single_pass(quad);
       record.fresh_after = int'(now) >= flush_from ? flush_cycle : older_flush_cycle;
@@ -272,6 +275,7 @@ package tl1_ref_model;
         return;
       end
       record = outstanding[port].pop_front();
+      present_cycle[record.id] = now;
       latency = int'(now - record.accept_cycle);
       last_latency[port] = latency;
       last_presented[port] = now;
