@@ -43,3 +43,6 @@ report_congestion = mkdir -p build/$(1)/reports/$(2) && rm -f build/$(1)/reports
   FLOW_HOME=$(FLOW_HOME) CONGESTION_DB=$(call results,$(1))/$(2).odb CONGESTION_OUT=build/$(1)/reports/$(2) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(3) MIN_CLK_ROUTING_LAYER=M4 \
   $(PNR_EXE) -exit -no_init -threads 4 scripts/report_congestion.tcl > build/$(1)/reports/$(2)/congestion.log 2>&1
+
+# eco LEVEL: repair on the final database, then its DEF and GDS (7_eco)
+eco = FLOW_HOME=$(FLOW_HOME) PNR_EXE=$(PNR_EXE) DONT_USE='$(DONT_USE)' tools/run_eco.sh $(1)

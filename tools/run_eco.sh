@@ -1,0 +1,46 @@
+#!/bin/sh
+# usage: run_eco.sh LEVEL
+# Runs the repair script on the level's routed database with laypnr, then
+# streams the result to GDS with the flow's KLayout set-up. The DEF stays in
+# the results folder, because the set-up finds its LEFs relative to it.
+set -e
+level=$1
+root=$(pwd)
+work=$root/build/$level/orfs
+results=$work/results/asap7/$level/base
+reports=$work/reports/asap7/$level/base
+logs=$work/logs/asap7/$level/base
+
+orfs() {
+  make -s -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/$level/config.mk" WORK_HOME="$work" \
+    OPENROAD_EXE="$PNR_EXE" DONT_USE_CELLS="$DONT_USE" "$@"
+}
+value() {
+  orfs print-$1 2>/dev/null | sed -n "s|^$1: ||p" | tail -1
+}
+
+export PLATFORM_DIR=$(value PLATFORM_DIR)
+export FILL_CELLS="$(value FILL_CELLS)"
+export HOLD_SLACK_MARGIN=$(value HOLD_SLACK_MARGIN)
+export DONT_USE_CELLS="$DONT_USE"
+export ECO_SLOW_LIBS="$(value SLOW_LIB_FILES)"
+export ECO_FAST_LIBS="$(value FAST_LIB_FILES)"
+export ECO_SDC=$root/constraints/$level.sdc
+export ECO_SPEF_DIR=${ECO_SPEF_DIR:-$root/build/signoff/$level/parasitics}
+
+# A round after a sign-off run starts from the database that the run read,
+# whose wires its parasitics describe. Otherwise it starts from the final
+# database of the flow.
+export ECO_DB=$results/6_final.odb
+if [ "$results/7_eco.odb" -nt "$results/6_final.odb" ] && [ "$ECO_SPEF_DIR/SS.spef" -nt "$results/7_eco.odb" ]; then
+  export ECO_DB=$results/7_eco.odb
+fi
+export ECO_REPORTS=$reports
+export ECO_OUT=$results/7_eco
+"$PNR_EXE" -exit -no_init -threads "$(value NUM_CORES)" "$root/flow/scripts/eco.tcl" 2>&1 | tee "$logs/7_eco.log"
+
+export GDS_ALLOW_EMPTY="$(value GDS_ALLOW_EMPTY)"
+klayout -zz -rd design_name=$level -rd in_def=$results/7_eco.def \
+  -rd in_files="$(value GDSOAS_FILES)" -rd seal_file="" -rd out_file=$results/7_eco.gds \
+  -rd tech_file=$work/objects/asap7/$level/base/klayout.lyt -rd layer_map="$(value GDS_LAYER_MAP)" \
+  -r "$FLOW_HOME/util/def2stream.py" > "$logs/7_eco_gds.log" 2>&1
