@@ -14,7 +14,8 @@ blackbox_tl1_top := tl1_bank_group
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 results = build/$(1)/orfs/results/asap7/$(1)/base
-flow_inputs = build/$(1)/synth.v flow/$(1)/config.mk flow/scripts constraints/$(1).sdc $(views_$(1))
+hooks = $(sort $(shell grep -o 'flow/scripts/[a-z_]*\.tcl' flow/$(1)/config.mk))
+flow_inputs = build/$(1)/synth.v flow/$(1)/config.mk $(call hooks,$(1)) constraints/$(1).sdc $(views_$(1))
 views_tl1_top := build/tl1_bank_group/views
 top_layer_tl1_bank_group := M6
 top_layer_tl1_top := M7
@@ -37,7 +38,7 @@ layout_image = LEVEL_DEF=$(CURDIR)/$(call results,$(1))/$(2).def LEVEL_LEFS='$(l
   IMAGE=$(CURDIR)/build/$(1)/$(2).png IMAGE_WIDTH=$(image_width_$(1)) QT_QPA_PLATFORM=offscreen \
   openroad -exit -no_init scripts/layout_image.tcl > build/$(1)/$(2).image.log 2>&1
 
-.PHONY: all synth place cts views reports model ci-flow check-floorplan check-floorplan-bad-layer images clean
+.PHONY: all synth place cts route gds eco views signoff reports model ci-flow check-floorplan check-floorplan-bad-layer images clean
 all: place
 
 # synthesis
@@ -58,17 +59,56 @@ place-%: synth-%
 place-tl1_top: views
 
 # clock tree, with the constraints read again once the tree is built
-cts: cts-tl1_bank_group
+cts: $(addprefix cts-,$(LEVELS))
 
 cts-%: place-%
 	scripts/stage.sh build/$*/cts.stamp $(call results,$*)/3_place.odb $(call flow_inputs,$*) -- \
 	  "$(call run_flow,$*,do-cts)"
 
-# partition abstract from its clock tree database, each corner in a session of its own
-views: cts-tl1_bank_group
-	scripts/stage.sh build/tl1_bank_group/views.stamp $(call results,tl1_bank_group)/4_cts.odb \
+# global route with repair, detailed route and fill cells
+route: $(addprefix route-,$(LEVELS))
+
+route-%: cts-%
+	scripts/stage.sh build/$*/route.stamp $(call results,$*)/4_cts.odb $(call flow_inputs,$*) -- \
+	  "$(call run_flow,$*,do-route)"
+
+# final database, DEF and GDS of the routed design
+gds: $(addprefix gds-,$(LEVELS))
+
+gds-%: route-%
+	scripts/stage.sh build/$*/gds.stamp $(call results,$*)/5_route.odb $(call flow_inputs,$*) -- \
+	  "$(call run_flow,$*,do-finish do-gds)"
+
+# publish SOURCE TARGET: a copy that a reader of the old file never sees half written
+publish = cp $(1) $(2).new && mv $(2).new $(2)
+
+# repair on the routed database, with sign-off's parasitics where a sign-off
+# run has left them, then the DEF and GDS that sign-off reads
+eco: $(addprefix eco-,$(LEVELS))
+
+eco-%: gds-%
+	scripts/stage.sh build/$*/eco.stamp $(call results,$*)/6_final.odb $(call flow_inputs,$*) flow/scripts/eco.tcl \
+	  $(wildcard build/signoff/$*/parasitics/*.spef) -- \
+	  "$(call eco,$*) && $(call publish,$(call results,$*)/7_eco.def,build/$*/final.def) && \
+	  $(call publish,$(call results,$*)/7_eco.gds,build/$*/final.gds)"
+
+# partition views from its final database, each corner in a session of its own
+views: eco-tl1_bank_group
+	scripts/stage.sh build/tl1_bank_group/views.stamp $(call results,tl1_bank_group)/7_eco.odb \
 	  constraints/tl1_bank_group.sdc scripts/write_views.tcl tools/write_views.sh -- \
-	  "$(call write_views,tl1_bank_group,4_cts.odb)"
+	  "$(call write_views,tl1_bank_group,7_eco.odb)"
+
+# SRAM views for sign-off's power and IR, whose macro power is the stated figure
+sram_libs := $(addprefix build/sram_libs/,fakeram_256x128.lib fakeram7_64x28.lib)
+
+build/sram_libs/%.lib: $(lib_dir)/%.lib scripts/strip_power_groups.tcl
+	@mkdir -p $(dir $@)
+	tclsh scripts/strip_power_groups.tcl $< $@
+
+# every level from its netlist to GDS, then sign-off, the partition first
+signoff: views eco-tl1_top $(sram_libs)
+	signoff run signoff/tl1_bank_group.toml -j 4
+	signoff run signoff/tl1_top.toml -j 4
 
 # timing at both corners and congestion of the saved stages
 reports: $(addprefix reports-,$(LEVELS))
@@ -96,10 +136,11 @@ check-floorplan-bad-layer: place-tl1_bank_group
 model:
 	$(MAKE) -C formal
 
+# a picture of each level's latest stage
+latest_stage = $(firstword $(foreach stage,7_eco 3_place,$(if $(wildcard $(call results,$(1))/$(stage).def),$(stage))))
+
 images:
-	for level in $(LEVELS); do \
-	  [ -f $(call results,$$level)/3_place.def ] && $(call layout_image,$$level,3_place) || true; \
-	done
+	$(foreach level,$(LEVELS),$(if $(call latest_stage,$(level)),$(call layout_image,$(level),$(call latest_stage,$(level)));))
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))

@@ -290,7 +290,10 @@ cell between NAND2xp5 and AOI22xp5 (0.06 um²). The top's content fills about
 
 The origin is the southwest corner. The four partitions stand in one row
 along the south edge at x = 5, 155, 305 and 455 um and y = 5 to 213 um, with
-10 um channels between them. The notch occupies x = 360 to 600 um and
+10 um channels between them. As built, a partition is 140.4 x 208.98 um and
+the four stand at x = 4.224, 154.56, 304.896 and 455.232 um and y = 3.84 to
+212.82 um, on the 0.192 um grid of the M4 to M7 tracks, which leaves channels
+of 9.936 um. The notch occupies x = 360 to 600 um and
 y = 225 to 375 um. A 12 um strip of top area runs under the notch's south
 edge, above ``u_bank_group2`` and ``u_bank_group3``. The rest of the
 northwest block is top area. The hub sits in its west part, above

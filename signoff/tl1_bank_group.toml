@@ -17,6 +17,7 @@ sdc = ["constraints/tl1_bank_group.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+lib = "build/sram_libs/fakeram_256x128.lib"
 
 # the tag SRAM is not in the partition, but the bench that tests the
 # partition in place simulates the whole top
@@ -67,3 +68,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Macro power for IR, 3.0 mW for each 256x128 macro enabled in every cycle.
+# The enable rate is not measured yet, so 1.0 stands in as its upper bound
+# until the rate measured in full_load replaces it.
+[power]
+macro_mw.fakeram_256x128 = 3.0

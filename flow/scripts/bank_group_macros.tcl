@@ -25,7 +25,9 @@ set channel [expr {($core_x1 - $core_x0 - 4 * $width) / 2}]
 # is a facing pair: macro 0 is mirrored so that its pin edge faces east, and
 # macro 1 faces west across the bank's logic channel. The two pairs of a row
 # stand back to back, so the band between the rows and the two channels hold
-# the slot mirror, the crossbar and the lanes.
+# the slot mirror, the crossbar and the lanes. The north row is also flipped
+# north to south, so that every clock pin, which sits at one end of the pin
+# edge, faces the band where the clock tree and the registers are.
 foreach inst $macros {
   set name [$inst getName]
   if {![regexp {u_bank([0-3])_m([01])} $name -> bank macro]} {
@@ -38,6 +40,10 @@ foreach inst $macros {
   } else {
     set y [expr {$core_y1 - $height}]
   }
-  set orient [expr {$macro == 0 ? "MY" : "R0"}]
+  if {$bank < 2} {
+    set orient [expr {$macro == 0 ? "MY" : "R0"}]
+  } else {
+    set orient [expr {$macro == 0 ? "R180" : "MX"}]
+  }
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
 }

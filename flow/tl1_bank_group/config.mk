@@ -48,7 +48,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_CTS_TCL = $(flow_root)/flow/scripts/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_root)/flow/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
-export NUM_CORES = 4
+export NUM_CORES = 8
+
+# routing and finish
+export SKIP_REPORT_METRICS = 1
