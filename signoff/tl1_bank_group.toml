@@ -69,8 +69,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# Macro power for IR, 3.0 mW for each 256x128 macro enabled in every cycle.
-# The enable rate is not measured yet, so 1.0 stands in as its upper bound
-# until the rate measured in full_load replaces it.
+# Macro power for IR: 3.0 mW for a 256x128 macro enabled in every cycle,
+# times the highest enable rate of that kind in full_load (0.353, from the
+# macro enable check of the project's own checks). An estimate.
 [power]
-macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram_256x128 = 1.058

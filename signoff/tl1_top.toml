@@ -132,7 +132,7 @@ sources.VSS = [
   ["M9", 571.0, 117.0], ["M9", 571.0, 121.0], ["M9", 571.0, 125.0], ["M9", 571.0, 129.0], ["M9", 571.0, 133.0],
   ["M9", 571.0, 217.0], ["M9", 571.0, 221.0], ["M9", 571.0, 225.0], ["M9", 571.0, 229.0], ["M9", 571.0, 233.0],
 ]
-# Macro power for IR, 0.3 mW for each 64x28 macro enabled in every cycle.
-# The enable rate is not measured yet, so 1.0 stands in as its upper bound
-# until the rate measured in full_load replaces it.
-macro_mw.fakeram7_64x28 = 0.3
+# Macro power for IR: 0.3 mW for a 64x28 macro enabled in every cycle, times
+# the highest enable rate of that kind in full_load (0.469, from the macro
+# enable check of the project's own checks). An estimate.
+macro_mw.fakeram7_64x28 = 0.141
