@@ -157,6 +157,10 @@ foreach root $names {
       set driver [[lindex [$constant getITerms] 0] getInst]
       odb::dbNet_destroy $constant
       remove_constant $driver
+    } elseif {[$constant getName] eq [$out_port getName]} {
+      # A constant that still has loads keeps the port's name, which a netlist
+      # would then drive from both the tie cell and the chain.
+      $constant rename "scan_out_$index\_constant"
     }
     add_buffer $block $buffer_master "scan_out_$index\_buffer" $link $out_net [[lindex $members end] getLocation]
     puts "scan chain $index: $root, [llength $members] flops"
