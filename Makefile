@@ -105,10 +105,14 @@ build/sram_libs/%.lib: $(lib_dir)/%.lib scripts/strip_power_groups.tcl
 	@mkdir -p $(dir $@)
 	tclsh scripts/strip_power_groups.tcl $< $@
 
-# every level from its netlist to GDS, then sign-off, the partition first
+# every level from its netlist to GDS, then sign-off, the partition first, and
+# the project's own checks on the signed-off layouts
 signoff: views eco-tl1_top $(sram_libs)
-	signoff run signoff/tl1_bank_group.toml -j 4
-	signoff run signoff/tl1_top.toml -j 4
+	status=0; \
+	signoff run signoff/tl1_bank_group.toml -j 4 || status=1; \
+	signoff run signoff/tl1_top.toml -j 4 || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # timing at both corners and congestion of the saved stages
 reports: $(addprefix reports-,$(LEVELS))
