@@ -98,7 +98,7 @@ Plan review
        ``+test=random +seed=2`` over more lines than the cache holds. The
        reference model gives complementary data to lines that differ only
        in address bit 8. Sign-off ``bench`` and ``gatesim``, and the
-       four-state simulation (planned).
+       four-state check of the project's own checks.
    * - DR7
      - ``ctrl_rst_n`` falls 500 ps before a ``ctrl_clk`` edge while
        ``axi_awvalid`` and ``axi_wvalid`` are high. Both handshakes
@@ -135,7 +135,7 @@ Plan review
      - Top estimate raised to 18,000 to 22,000 cells and 7,000 flops, with
        six chains per partition and 16 at the top.
      - Trial synthesis counts in the run records, and chain lengths from
-       the scan check and the scan shift simulation (planned).
+       the floorplan check and the scan shift check.
    * - DR11
      - With two banks the row needs 9 bits, and a quad whose texels
        straddle j = 1 and 2 needs two rows of one bank, about 0.67 quad per
@@ -309,6 +309,8 @@ Findings from the specification
        or write, but the bench sees only the ports, and sign-off forbids it
        to reach inside the design.
      - minor
-     - The check moves into RTL assertions, and the enable counts for the
-       power report come from the activity of each run.
-     - RTL assertions on the macro enables (planned). Sign-off ``power``.
+     - The check moves to the activity of each power run, where every
+       macro enable is matched with a read or a write, and the enable
+       counts for the power report come from the same activity.
+     - The macro enable check of the project's own checks, on
+       ``full_load``, ``quarter_load`` and ``idle``. Sign-off ``power``.
