@@ -1,8 +1,8 @@
 Partition runs 16 to 18: rebuild and full sign-off
 ==================================================
 
-Run 16 rebuilt ``tl1_bank_group`` from an empty build folder at commit
-``f95d505`` (RTL as of ``bf468ff``): synthesis, floorplan, placement with
+Run 16 rebuilt ``tl1_bank_group`` from an empty build folder with the flow
+of commit ``a18c762`` (RTL as of ``bf468ff``): synthesis, floorplan, placement with
 scan, clock tree, global and detailed routing, fill, GDS, the repair stage on
 the routed database, and the four views for the top. The flow took about
 four minutes on eight threads.
