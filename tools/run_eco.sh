@@ -28,11 +28,13 @@ export ECO_FAST_LIBS="$(value FAST_LIB_FILES)"
 export ECO_SDC=$root/constraints/$level.sdc
 export ECO_SPEF_DIR=${ECO_SPEF_DIR:-$root/build/signoff/$level/parasitics}
 
-# A round after a sign-off run starts from the database that the run read,
-# whose wires its parasitics describe. Otherwise it starts from the final
-# database of the flow.
+# The stage starts from the final database of the flow, so that make gives the
+# same result whatever sign-off runs have left behind. A round asked for with
+# ECO_SIGNOFF_ROUND=1 starts instead from the database that the last sign-off
+# run read, and times it with that run's parasitics.
 export ECO_DB=$results/6_final.odb
-if [ "$results/7_eco.odb" -nt "$results/6_final.odb" ] && [ "$ECO_SPEF_DIR/SS.spef" -nt "$results/7_eco.odb" ]; then
+if [ "${ECO_SIGNOFF_ROUND:-0}" = 1 ]; then
+  [ -f "$ECO_SPEF_DIR/SS.spef" ] || { echo "run_eco.sh: no sign-off parasitics in $ECO_SPEF_DIR" >&2; exit 1; }
   export ECO_DB=$results/7_eco.odb
 fi
 export ECO_REPORTS=$reports
