@@ -82,13 +82,11 @@ gds-%: route-%
 # publish SOURCE TARGET: a copy that a reader of the old file never sees half written
 publish = cp $(1) $(2).new && mv $(2).new $(2)
 
-# repair on the routed database, with sign-off's parasitics where a sign-off
-# run has left them, then the DEF and GDS that sign-off reads
+# repair on the routed database, then the DEF and GDS that sign-off reads
 eco: $(addprefix eco-,$(LEVELS))
 
 eco-%: gds-%
-	scripts/stage.sh build/$*/eco.stamp $(call results,$*)/6_final.odb $(call flow_inputs,$*) flow/scripts/eco.tcl \
-	  $(wildcard build/signoff/$*/parasitics/*.spef) -- \
+	scripts/stage.sh build/$*/eco.stamp $(call results,$*)/6_final.odb $(call flow_inputs,$*) flow/scripts/eco.tcl -- \
 	  "$(call eco,$*) && $(call publish,$(call results,$*)/7_eco.def,build/$*/final.def) && \
 	  $(call publish,$(call results,$*)/7_eco.gds,build/$*/final.gds)"
 
