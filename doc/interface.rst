@@ -26,7 +26,11 @@ port            dir  width  meaning
 
 Both clocks must run while either reset is asserted and when it is
 released. A reset must stay asserted for at least four cycles of its own
-clock. The behaviour of each reset is given under Resets.
+clock. ``ret_valid``, ``miss_valid``, ``axi_bvalid`` and ``axi_rvalid`` are
+not masked while a reset passes the synchronizer and can be high in its
+first four cycles, so a shorter reset can release a neighbour while one of
+them still shows a transfer from before the reset. The behaviour of each
+reset is given under Resets.
 
 Quad requests
 -------------
@@ -174,7 +178,7 @@ port                 dir  width  meaning
 ``axi_wvalid``       in   1      write data valid
 ``axi_wready``       out  1      write data ready
 ``axi_wdata``        in   32     write data
-``axi_wstrb``        in   4      write strobes, ignored
+``axi_wstrb``        in   4      write strobes, bit 0 only
 ``axi_bvalid``       out  1      write response valid
 ``axi_bready``       in   1      write response ready
 ``axi_bresp``        out  2      write response
@@ -187,8 +191,12 @@ port                 dir  width  meaning
 ``axi_rresp``        out  2      read response
 ===================  ===  =====  ==========================================
 
-Addresses are decoded on bits 11:2, and bits 1:0 are ignored. Every write
-acts on the whole register whatever ``axi_wstrb`` holds. A write's address
+Addresses are decoded on bits 11:2, and bits 1:0 are ignored. The fields
+of ``PORT_ENABLE`` and ``INVALIDATE`` lie in byte 0, so a write to either
+takes effect only when ``axi_wstrb[0]`` is high. Bits 3:1 of the strobe and
+bits 31:4 of ``axi_wdata`` are ignored. A write with ``axi_wstrb[0]`` low is
+answered as any other write to its address. A counter is cleared by any
+write, whatever the strobe holds. A write's address
 and data may arrive in either order or together, and the write is carried
 out once both have been taken. The slave takes one write and one read at a
 time, so it takes no new write address or data until the response of the
@@ -317,7 +325,11 @@ cleared in 64 core cycles, and acceptance resumes. Bit 0 reads 1 in every
 read whose address is taken after the write response and before the clear
 ends. A quad accepted after the invalidate is served only from lines whose
 misses were sent after the write. A write of 1 while bit 0 reads 1 is
-absorbed into the running invalidate.
+absorbed into the running invalidate. An invalidate answered OKAY is still
+dropped when a core reset reaches the core domain before it does, which can
+happen when ``rst_n`` falls shortly before the write's address is taken and
+``STATUS`` bit 1 is not yet set. The reset clears every line itself, so no
+line is served afterwards from a fill sent before the write.
 
 Counters
 ~~~~~~~~

@@ -87,8 +87,9 @@ plusargs                   content
                            quad in each stage of the hub, each followed by eight quads that
                            wait on one line.
 ``+test=control``          Register reset values, write orders, unmapped addresses, exact
-                           counters, port enables (DR20), invalidates with quads offered and
-                           an invalidate written in the cycles around an acceptance (DR15).
+                           counters, port enables (DR20), writes under partial strobes,
+                           invalidates with quads offered and an invalidate written in the
+                           cycles around an acceptance (DR15).
 ``+test=hazards``          Directed cases DR2, DR3 (both cases, case B in every tag bank and
                            line position and with the held line in either way), DR5, DR6,
                            DR14 (one and two ports), DR16, DR21 and DR22. Lookups, in each
@@ -215,9 +216,16 @@ What is not checked
   the RTL.
 * Counter wrap and a counter clear that meets an increment.
 * A read and a write in flight at once, because the master makes one
-  access at a time. ``axi_wstrb``, which the design ignores, is always all
-  ones.
+  access at a time. Partial write strobes are used only in ``+test=control``.
 * The scan ports, which are held at zero.
+
+Protocol models
+---------------
+
+The ordering, replay and reset rules are also checked on two Murphi models,
+as given in *Texture L1 cache protocol models*. Each of their
+counterexamples is listed in *Protocol model counterexamples* with the run
+or assertion that covers it.
 
 Own checks
 ----------
@@ -257,7 +265,8 @@ target                   measures                                               
                          stitched netlist with ``scan_en`` high                  at the top, every scan flop on
                                                                                  one chain
 ``check-flat-timing``    setup and hold WNS of the routed levels linked flat,    no negative slack
-                         in ``func`` and ``shift`` at the slow and fast corners
+                         in ``func`` and ``shift`` at the slow and fast
+                         corners
 ``check-ir-map``         worst static drop of each rail at 1.25 times the        at most 3%, top and partition
                          sign-off power, with a map of the top                   added
 =======================  =====================================================  ================================

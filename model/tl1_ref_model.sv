@@ -432,6 +432,18 @@ package tl1_ref_model;
     endfunction
   endclass
 
+  // control register writes
+
+  // the fields of PORT_ENABLE and INVALIDATE lie in byte 0, so a write
+  // changes them only under strobe bit 0, while any write clears a counter
+  function automatic logic [3:0] enable_after_write(logic [3:0] enable, logic [31:0] data, logic [3:0] strobe);
+    return strobe[0] ? data[3:0] : enable;
+  endfunction
+
+  function automatic bit invalidate_started(logic [31:0] data, logic [3:0] strobe);
+    return strobe[0] && data[0];
+  endfunction
+
   reference_model scoreboard;
 
 endpackage
