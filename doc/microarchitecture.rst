@@ -314,6 +314,10 @@ synchronized reset; its ``reset`` output is ``hold`` delayed by one cycle.
 Ready outputs (req_ready, fill_credit, axi_awready, axi_wready, axi_arready)
 are gated by ``hold`` after their registers, so they fall one cycle before the
 logic behind them is reset, and rise only once that logic sets them again.
+The valid outputs (ret_valid, miss_valid, axi_bvalid, axi_rvalid) are not
+gated and fall when their registers are reset. The neighbours are reset
+with the domain and held for at least four cycles, so none of them can take
+such a transfer.
 
 Clock gating
 ------------
