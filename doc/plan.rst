@@ -482,9 +482,52 @@ reads each bank at one row for an ordinary quad, and until it exists only 4
 is legal. The partition is instantiated without a parameter override, so a
 change sets the default in both ``tl1_top`` and ``tl1_bank_group``.
 
-Status
-------
+Trial results and sizing
+------------------------
 
-No synthesis, layout, power or IR run has been made for this revision of
-the plan. Every size, cell count, chain length and power figure above is an
-estimate or a plan.
+Synthesis of RTL commit ``bf468ff`` gives 13,768 cells and 2,692 flops in
+each partition and 38,519 cells and 9,935 flops in the top's own logic, so
+the whole block has 93,600 cells before layout. The partition is well below
+the estimate of 24,000 cells, because the crossbar and lane registers came
+out smaller than estimated, and the top is above the estimate of 16,000 to
+22,000, mostly in the return registers. ``BANKS_PER_PARTITION`` stays at 4,
+the only legal value (see Sizing), and the design is neither padded nor cut
+to meet the estimates. Clock trees, repairs and scan stitching bring the
+routed block to about 144,000 cells, 19,323 in each partition and about
+67,200 in the top's own logic, of which 12,300 are the top's hold buffers
+(see the run records).
+
+The trial layout was built on the outline of the Floorplan section. The
+routed partition holds 2,975 um² of cells and 11,236 um² of macros in
+29,341 um², a utilization of 48.8%, because hold buffers and the repairs
+after routing were not known when the outline was fixed.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``bf468ff``. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, and the commit that makes
+it states that reason.
+
+At freeze, 46% utilization of the routed partition's cells and macros gives
+the outline below. The partition keeps its height, which the two macro rows
+and the band between them set, and takes the extra area in width. The
+outline keeps 1.6:1 and the notch keeps 40% of each side.
+
+=====================================  ==================================================  ==============
+quantity                               derivation                                          value
+=====================================  ==================================================  ==============
+partition content                      2,975 um² cells + 11,236 um² macros                 14,211 um²
+partition area at 46% utilization      14,211 / 0.46                                       30,893 um²
+partition outline                      147.84 x 208.98 um, on the 0.192 um track grid      30,896 um²
+channels                               as built                                            9.94 um
+outline width                          4 x 147.84 + 3 x 9.94 + 2 x 4.22 um margins         629.6 um
+outline height                         629.6 / 1.6                                         393.5 um
+notch                                  40% of the width by 40% of the height               251.8 x 157.4 um
+height under the notch                 393.5 - 157.4                                       236.1 um
+outline area                           629.6 x 393.5 - 251.8 x 157.4                       208,120 um²
+=====================================  ==================================================  ==============
+
+The height under the notch leaves a strip of 23 um above the partitions,
+against 12 um on the trial outline. The layouts signed off in this revision
+still use the trial outline of the Floorplan section.
