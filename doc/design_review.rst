@@ -191,7 +191,9 @@ Second review of the plan
        accepted quad, so the tag stage is never held.
      - ``+test=hazards`` with this case from one port and from two.
        Assertions ``accept_has_entry`` and
-       ``replaying_not_ready``. Pipeline model.
+       ``replaying_not_ready``. Pipeline model for the replay order, with
+       at most two quads outstanding, so the queue's depth of three is
+       checked by the bench alone.
    * - DR15
      - A quad for set 5 is accepted in cycle 0 and an invalidate stops
        acceptance in cycle 1, while the slots and the miss table are empty.
