@@ -12,7 +12,7 @@ partition_def = $(or $(call level_def,tl1_bank_group),build/tl1_bank_group/no_pl
 top_def = $(or $(call level_def,tl1_top),build/tl1_top/no_placed_def)
 
 # parasitics of that layout, once it is routed
-level_spef = $(firstword $(wildcard $(if $(findstring build/signoff/,$(1)),$(dir $(1))../parasitics/typical.spef,$(1:.def=.spef))))
+level_spef = $(firstword $(wildcard $(if $(findstring build/signoff/,$(1)),$(dir $(1))../parasitics/TT.spef,$(1:.def=.spef))))
 
 # testbench runs
 bench_sources := $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv) designs/tl1_top.json scripts/checks/icg_model.v

@@ -17,7 +17,11 @@ netlist() {
   done
 }
 parasitics() {
-  for file in "$1/parasitics/$2.spef" "$1/6_final.spef"; do
+  case $2 in
+    slow) name=SS ;;
+    fast) name=FF ;;
+  esac
+  for file in "$1/parasitics/$name.spef" "$1/6_final.spef"; do
     [ -f "$file" ] && { echo "$file"; return; }
   done
 }

@@ -33,8 +33,8 @@ def read_voltages(path):
     header = rows[0]
     volts = column(header, [r"v(olt(age|s))?(_v)?", r"voltage.*"], path)
     try:
-        xs = [column(header, [r"x(_um)?"], path)]
-        ys = [column(header, [r"y(_um)?"], path)]
+        xs = [column(header, [r"x(_um)?", r"x location"], path)]
+        ys = [column(header, [r"y(_um)?", r"y location"], path)]
     except MapError:
         xs = [column(header, [r"x0(_um)?", r"x1(_um)?"], path), column(header, [r"x1(_um)?", r"x2(_um)?"], path)]
         ys = [column(header, [r"y0(_um)?", r"y1(_um)?"], path), column(header, [r"y1(_um)?", r"y2(_um)?"], path)]
