@@ -85,7 +85,10 @@ plusargs                   content
                            every other control reset, and a control reset during an
                            invalidate (DR7, DR13, DR17). Then seven core resets that meet a
                            quad in each stage of the hub, each followed by eight quads that
-                           wait on one line.
+                           wait on one line. Then nine core resets that fall between the
+                           data and the address of an ``INVALIDATE`` write, whose address
+                           is taken zero to four ``ctrl_clk`` edges after ``rst_n`` falls,
+                           with the fall in either ``clk`` cycle of the ``ctrl_clk`` period.
 ``+test=control``          Register reset values, write orders, unmapped addresses, exact
                            counters, port enables (DR20), writes under partial strobes,
                            invalidates with quads offered and an invalidate written in the
@@ -149,6 +152,16 @@ surely in reset from the fourth ``ctrl_clk`` edge after ``rst_n`` falls
 until 64 ``clk`` cycles after it rises, and as surely running from the first
 credit after that. ``INVALIDATE`` and the counters must answer SLVERR in the
 first window and OKAY in the second.
+
+An ``INVALIDATE`` write whose address is taken after ``rst_n`` falls, and
+before the core reset is sure, may be answered either way, and an OKAY answer
+may be dropped. Nothing of it may outlast the reset. The quad offered through
+the reset must be taken less than 64 cycles after the first credit, a port
+that offers quads afterwards must not go 64 cycles without ``req_ready``,
+``INVALIDATE`` and ``STATUS`` must read zero, and the line that was filled
+before the reset must miss again. The run also fails unless the nine writes
+meet both answers, because the dropped invalidate is exercised only by an
+OKAY.
 
 Some directed cases check exact cycles that follow from the arbitration and
 admission rules of the microarchitecture manual:
