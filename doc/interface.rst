@@ -296,9 +296,10 @@ counters                 OKAY                     SLVERR, no effect
 unmapped                 SLVERR, no effect        SLVERR, no effect
 =======================  =======================  =====================================
 
-The core domain counts as in reset for an access when ``STATUS`` bit 1 is
-set in the cycle in which the access's address (for a write, its last part)
-is taken. Bit 1 is set from no later than the fourth rising edge of
+The core domain counts as in reset for a read when ``STATUS`` bit 1 is set
+in the cycle in which its address is taken, and for a write when bit 1 is
+set in the cycle after its last part is taken, in which the write is
+carried out. Bit 1 is set from no later than the fourth rising edge of
 ``ctrl_clk`` after ``rst_n`` is asserted until the tag clear after the
 release has ended, and it has fallen by the first ``fill_credit`` pulse
 after the reset. ``INVALIDATE`` and ``STATUS`` show live core state and have
