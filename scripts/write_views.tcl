@@ -17,30 +17,34 @@ write_timing_model -library_name ${name}_$::env(VIEW_CORNER) $::env(VIEW_DIR)/${
 # The routed block fills M1 to M6 everywhere, so only the shapes within 1 um
 # of its edge are kept, and the rest is closed. The writer merges the shapes
 # near the edge, so a blockage can reach over a pin and hide it from the top's
-# router. Each pin's own area is cut out of every blockage on its layer, and
-# the rest of that blockage stays, because it can hold wires of other nets.
-proc cut_out {rect pin} {
+# router. The part of such a blockage in line with the pin is the pin's own
+# wire, so it joins the pin, and the top's wire can end on it. The rest of the
+# blockage stays, because it can hold wires of other nets.
+proc split_at_pin {rect pin} {
   lassign $rect x0 y0 x1 y1
   lassign $pin px0 py0 px1 py1
   if {!($x0 < $px1 && $px0 < $x1 && $y0 < $py1 && $py0 < $y1)} {
-    return [list $rect]
+    return [list {} [list $rect]]
   }
-  set pieces {}
-  if {$px0 > $x0} {
-    lappend pieces [list $x0 $y0 $px0 $y1]
+  set rest {}
+  if {$py1 - $py0 >= $px1 - $px0} {
+    set inline [list [expr {max($x0, $px0)}] $y0 [expr {min($x1, $px1)}] $y1]
+    if {$px0 > $x0} {
+      lappend rest [list $x0 $y0 $px0 $y1]
+    }
+    if {$px1 < $x1} {
+      lappend rest [list $px1 $y0 $x1 $y1]
+    }
+  } else {
+    set inline [list $x0 [expr {max($y0, $py0)}] $x1 [expr {min($y1, $py1)}]]
+    if {$py0 > $y0} {
+      lappend rest [list $x0 $y0 $x1 $py0]
+    }
+    if {$py1 < $y1} {
+      lappend rest [list $x0 $py1 $x1 $y1]
+    }
   }
-  if {$px1 < $x1} {
-    lappend pieces [list $px1 $y0 $x1 $y1]
-  }
-  set middle0 [expr {max($x0, $px0)}]
-  set middle1 [expr {min($x1, $px1)}]
-  if {$py0 > $y0} {
-    lappend pieces [list $middle0 $y0 $middle1 $py0]
-  }
-  if {$py1 < $y1} {
-    lappend pieces [list $middle0 $py1 $middle1 $y1]
-  }
-  return $pieces
+  return [list $inline $rest]
 }
 
 if {$::env(VIEW_CORNER) eq "typical"} {
@@ -50,50 +54,92 @@ if {$::env(VIEW_CORNER) eq "typical"} {
   set file [open $lef.full]
   set lines [split [read $file] "\n"]
   close $file
+
+  # pin shapes by layer and micron column
   set pins {}
   set section ""
   foreach line $lines {
-    if {[regexp {^\s*PIN } $line]} {
+    if {[regexp {^\s*PIN (\S+)} $line -> pin_name]} {
       set section pin
     } elseif {[regexp {^\s*OBS} $line]} {
       set section obs
     } elseif {[regexp {^\s*LAYER (\S+)} $line -> layer]} {
     } elseif {$section eq "pin" && [regexp {RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> x0 y0 x1 y1]} {
-      dict lappend pins $layer,[expr {int($x0)}] [list $x0 $y0 $x1 $y1]
+      dict lappend pins $layer,[expr {int($x0)}] [list $pin_name [list $x0 $y0 $x1 $y1]]
     }
   }
-  set file [open $lef w]
+
+  # blockages split at the pins
+  set obs {}
+  set grown {}
+  set split 0
   set section ""
-  set cut 0
   foreach line $lines {
     if {[regexp {^\s*OBS} $line]} {
       set section obs
     } elseif {[regexp {^\s*LAYER (\S+)} $line -> layer]} {
-    } elseif {$section eq "obs" && [regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> indent x0 y0 x1 y1]} {
+    } elseif {$section eq "obs" && [regexp {RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> x0 y0 x1 y1]} {
       set pieces [list [list $x0 $y0 $x1 $y1]]
       for {set bin [expr {int($x0) - 2}]} {$bin <= int($x1)} {incr bin} {
         if {![dict exists $pins $layer,$bin]} {
           continue
         }
-        foreach pin [dict get $pins $layer,$bin] {
+        foreach entry [dict get $pins $layer,$bin] {
+          lassign $entry pin_name pin
           set next {}
           foreach piece $pieces {
-            lappend next {*}[cut_out $piece $pin]
+            lassign [split_at_pin $piece $pin] inline rest
+            if {[llength $inline]} {
+              dict lappend grown $pin_name [list $layer $inline]
+            }
+            lappend next {*}$rest
           }
           set pieces $next
         }
       }
       if {[llength $pieces] != 1 || [lindex $pieces 0] ne [list $x0 $y0 $x1 $y1]} {
-        incr cut
-        foreach piece $pieces {
-          puts $file [format "%sRECT %.4f %.4f %.4f %.4f ;" $indent {*}$piece]
-        }
-        continue
+        incr split
       }
+      foreach piece $pieces {
+        dict lappend obs $layer $piece
+      }
+    }
+  }
+
+  set file [open $lef w]
+  set section ""
+  set pin_name ""
+  foreach line $lines {
+    if {[regexp {^\s*PIN (\S+)} $line -> pin_name]} {
+      set section pin
+    } elseif {[regexp {^\s*OBS} $line]} {
+      set section obs
+      puts $file $line
+      dict for {layer rects} $obs {
+        puts $file "      LAYER $layer ;"
+        foreach rect $rects {
+          puts $file [format "        RECT %.4f %.4f %.4f %.4f ;" {*}$rect]
+        }
+      }
+      continue
+    }
+    if {$section eq "obs" && ![regexp {^\s*END} $line]} {
+      continue
+    }
+    if {$section eq "obs"} {
+      set section ""
+    }
+    if {$section eq "pin" && [regexp {^\s*END\s*$} $line] && [dict exists $grown $pin_name]} {
+      foreach shape [dict get $grown $pin_name] {
+        lassign $shape layer rect
+        puts $file "      LAYER $layer ;"
+        puts $file [format "        RECT %.4f %.4f %.4f %.4f ;" {*}$rect]
+      }
+      dict unset grown $pin_name
     }
     puts $file $line
   }
   close $file
   file delete $lef.full
-  puts "abstract: $cut blockages cut around pins"
+  puts "abstract: $split blockages split at pins"
 }
