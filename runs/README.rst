@@ -25,15 +25,21 @@ run                             stage reached     WNS        TNS        hold    
 `top_07_cts`_ 8                 clock tree        +24.4 ps   0          +3.0 ps   0         \-     not read     ae451f1
 `top_08_route`_ 10              routed, repaired  +13.4 ps   0          +9.5 ps   386       4,104  127,858 um2  ae451f1
 `top_08_route`_ 11              routed, repaired  +20.9 ps   not read   +9.0 ps   40        4,104  not read     ae451f1
+`top_09_signoff`_ 13            routed, repaired  -3.3 ps    -23 ps     +10.3 ps  375       4,104  not read     bf468ff
+`top_09_signoff`_ 16            sign-off, failed  +10.9 ps   0          +3.6 ps   34        42     127,382 um2  bf468ff
+`top_09_signoff`_ 17            routed, repaired  +15.2 ps   0          +6.4 ps   32        4,104  not read     bf468ff
 ==============================  ================  =========  =========  ========  ========  =====  ===========  =======
 
 Rows that share a record are numbered by run. For runs that reached the
 clock tree, WNS and hold are those after the repair that follows the tree.
-For routed runs they are sign-off's, and the overflow is that of the global
-route after its repair. Every router marker of the top lies at a return pin
-on the notch's edges (see the top's routing record). Both levels'
-synthesis and layout read RTL commit ``ae451f1``. The later commit
-``bf468ff`` only holds the RTL's assertions off until the first reset.
+For routed runs they are sign-off's where a sign-off run read them, and
+otherwise the repair stage's own, and the overflow is that of the global
+route after its repair. The DRC column of a run without a sign-off DRC run
+gives the router's markers. Every router marker of the top lies at a return pin
+on the notch's edges (see the top's routing record). The RTL column gives
+the RTL commit that synthesis read. Commit ``bf468ff``, at which the RTL is
+frozen, differs from ``ae451f1`` only in holding the RTL's assertions off
+until the first reset.
 
 .. _bank_group_01_place: bank_group_01_place.rst
 .. _bank_group_02_place: bank_group_02_place.rst
@@ -48,6 +54,7 @@ synthesis and layout read RTL commit ``ae451f1``. The later commit
 .. _bank_group_06_sram_clock: bank_group_06_sram_clock.rst
 .. _bank_group_07_route: bank_group_07_route.rst
 .. _bank_group_08_signoff: bank_group_08_signoff.rst
+.. _top_09_signoff: top_09_signoff.rst
 .. _top_06_place: top_06_place.rst
 .. _top_07_cts: top_07_cts.rst
 .. _top_08_route: top_08_route.rst
