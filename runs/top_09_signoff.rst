@@ -120,3 +120,8 @@ and the worst hold path from ``fill_data[370]`` into ``u_bank_group2``.
 The same setup path misses by 7.9 ps when both levels are timed flat
 (``check-flat-timing``). Power and IR rest on the stated SRAM power and are
 estimates.
+
+The layout picture ``top_09_route.png`` shows run 15. The IR maps
+``top_09_ir_vdd.png`` and ``top_09_ir_vss.png`` are those of the project's
+IR map check on run 16 and partition run 18, at 1.25 times the sign-off
+power (VDD 1.41%, VSS 1.33% with both levels' drops added).

@@ -5,60 +5,101 @@ The texture L1 cache of one texture processor of a desktop GPU, in ASAP7 at
 tag-ahead slots with an age-ordered arbiter, and four identical hardened
 bank-group partitions (`tl1_bank_group`, eight 256x128 SRAMs each) under the
 top level (`tl1_top`). A conflict-free hit is presented nine cycles after it
-is accepted. Misses leave on a 32-bit request port and fills return on a
-512-bit credit port. A 32-bit AXI4-Lite port on the half-rate control clock
-carries port enables, invalidate and counters.
+is accepted, ten at most. Misses leave on a 32-bit request port and fills
+return on a 512-bit credit port. A 32-bit AXI4-Lite port on the half-rate
+control clock carries port enables, invalidate and counters.
 
-![top level after placement](runs/top_05_place.png)
+![top level after routing](runs/top_09_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and
 registers in [doc/interface.rst](doc/interface.rst), the units in
 [doc/microarchitecture.rst](doc/microarchitecture.rst), the integration notes
-in [doc/integration.rst](doc/integration.rst) and the review table in
+in [doc/integration.rst](doc/integration.rst), the protocol models in
+[doc/protocol_models.rst](doc/protocol_models.rst), the verification plan in
+[doc/verification.rst](doc/verification.rst) and the review table in
 [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
-[runs/](runs/README.rst).
+[runs/](runs/README.rst). The RTL is frozen at commit `bf468ff`.
 
-**The design is not signed off.** Both levels are placed; routing, GDS and the
-whole sign-off run are still open, and so are the items in
-[signoff/pending](signoff/pending).
+**The design is not signed off.** The partition is signed off
+(SIGNOFF PASS). Both levels reach GDS. The top's first full sign-off run
+passed 26 checks and failed its routing and DRC checks at the partitions'
+pins, and the levels and record checks (see below). The open items stand in
+[signoff/pending](signoff/pending) and in the list under the table.
 
 ## Targets and measured results
 
+Partition figures come from sign-off run 18 (layout of the flow at
+`a18c762`), top figures from sign-off run 16 (layout of the flow at
+`d89dd34`), and the project's own checks from their runs on those two
+layouts at `7e7124d`. Power and IR figures rest on the stated SRAM power and
+are estimates.
+
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| sustained hit rate | 1.0 quad per cycle | 1.000 | 1eddca8, bench `test=hit_stream` |
-| quads presented per cycle while slots drain | 4 | 4 | 1eddca8, bench `test=drain` |
-| conflict-free hit latency | at most 10 cycles | 10 | 1eddca8, bench, largest over all runs |
-| bench on the RTL, both levels | every run passes | 10 of 10 | 1eddca8, sign-off `bench` |
-| line and branch coverage | 90% | passed at both levels | 1eddca8, sign-off `coverage` |
-| mutants, top | 26 of 30, and 14 of 20 in control | 23 of 30 (open), control passed | 0485d69 bench, sign-off `mutants` |
-| mutants, partition | 26 of 30, and 14 of 20 in control | passed | 1eddca8, sign-off `mutants` |
-| core clock at SS with OCV | 1.111 ns | partition placed +17.3 ps; top placed -164.8 ps (older netlist, open) | runs `bank_group_05_pins` 7, `top_04_place` 5 |
-| partition utilization | 46% | 47.5% placed | run `bank_group_05_pins` 7 |
-| channels between partitions | at most 12 um | 9.9 um by floorplan | flow/tl1_top floorplan |
-| SLVT share of cells | at most 35% | partition 1.0%, top 3.1% at synthesis | first synthesis, runs/README.rst |
-| cells, partition | 24,000 planned (48,000 locked, bar 1.5x) | 13,515 | first synthesis |
-| cells, top's own logic | 16,000 to 22,000 planned (32,000 locked) | 36,214 | first synthesis |
-| flops behind clock gates | at least 92% | not measured yet | open |
-| idle and quarter-load power | 15% and 40% of full load | not measured yet | open |
-| static IR drop at 1.25x full-load power | 3% per rail | not measured yet | open |
-| setup and hold at SS and FF, routed | no negative slack | not routed yet | open |
+| sustained hit rate | 1.0 quad per cycle | 1.000 | `a18c762`, partition sign-off run 18, `bench` |
+| quads presented per cycle while slots drain | 4 | 4 | `a18c762`, run 18, `bench` |
+| conflict-free hit latency | at most 10 cycles | 10 | `a18c762`, run 18, `bench`, largest over all runs |
+| bench on the RTL and the routed netlists, both levels | every run passes | passed | runs 18 and 16, `bench` and `gatesim` |
+| line and branch coverage | 90% | partition 100%, 100%; top 99.70%, 99.15% | `efbe79a`, `make ci` on a clean clone |
+| mutants caught, all and control | 85% and 70% | partition 29 of 30, 19 of 20; top 28 of 30, 19 of 20 | `efbe79a`, `make ci` on a clean clone |
+| setup and hold at SS, TT and FF, both modes, routed | no negative slack | partition +22.2 ps, +11.6 ps | `a18c762`, run 18, `slack` |
+| the same at the top, with the partition's views | no negative slack | setup +10.9 ps, hold +3.6 ps | `d89dd34`, run 16, `slack` |
+| the same flat across both levels | no negative slack | setup -7.9 ps at SS (open), hold +6.7 ps | `7e7124d`, own check `check-flat-timing` |
+| port register skew, clock slew | 55.6 ps, 60 ps | partition 16.1 ps, 26.3 ps | `a18c762`, run 18, `clocks` |
+| static IR drop of the partition at full load | 0.6% | VDD 0.26%, VSS 0.29% | `a18c762`, run 18, `ir` |
+| static IR drop of the top at full load | 1.8% | VDD 0.87%, VSS 0.77% | `d89dd34`, run 16, `ir` |
+| static IR drop at 1.25 times full load, levels added | 3% per rail | VDD 1.41%, VSS 1.33% | `7e7124d`, own check `check-ir-map` |
+| DRC and LVS | no class of error beyond a stock block's | partition passed; top LVS passed, DRC 42 via spacing markers at the partitions' pins (open) | runs 18 and 16 |
+| router's DRC at the top | no marker | 6,415 end-of-line markers at the partitions' pins (open) | `d89dd34`, run 16, `routing` |
+| idle and quarter-load power against full load | 15% and 40% | 15.8% (open) and 37.5%, full load 24.5 mW | `7e7124d`, own check `check-power` |
+| flops behind clock gates | at least 92% | partition 92.7%, top 97.0%, block 94.8% | `7e7124d`, own check `check-gated-flops` |
+| SLVT share of cells | at most 35% | partition 0.3%, top 6.9%, block 3.4% | `7e7124d`, own check `check-slvt` |
+| partition utilization | 46% | 48.8% on the trial outline (open) | `a18c762`, run 18 |
+| channels between partitions | at most 12 um | 9.94 um | `7e7124d`, own check `check-utilization` |
+| scan chains | 6 in each partition, 16 at the top | every scan flop on a chain, shift passes; partition 447 to 449 flops, top 63 to 658 | `7e7124d`, own check `check-scan-shift` |
+| control outputs after reset, four states | none unknown | none unknown | `7e7124d`, own check `check-four-state` |
+| cells, partition | 48,000 locked (24,000 planned) | 13,760 synthesized, 19,323 routed | `a18c762`, run 18 |
+| cells, top's own logic | 32,000 locked (16,000 to 22,000 planned) | 38,519 synthesized | run 16, `size` |
 
-Figures that rest on the SRAM power and timing views, which are typical only
-and abstract, are estimates.
+Open items:
+- The top's routing check counted 6,415 end-of-line keep-out markers on M5
+  where the top's wires end on the partitions' north-edge pins, because the
+  partition's abstract showed each pin's own wire as an anonymous blockage.
+  The abstract now joins that wire to the pin, and a top built with it
+  (run 17) passed the routing and LVS checks. Its full sign-off is not
+  finished.
+- DRC counts 42 via spacing markers (V4, V5) where the top's vias on the
+  partitions' edge pins meet the partition's own vias, which the abstract
+  does not show.
+- The levels check found no partition run on the partition's GDS, which was
+  streamed again after partition run 18, and the top has no recorded row in
+  `runs/signoff.csv` yet.
+- Flat setup misses by 7.9 ps at SS on `fill_data` into `u_bank_group3`,
+  whose clock pin is reached 174 ps after its target. The top's own timing
+  with the partition's views meets.
+- Idle power is 15.8% of full load. The fill beat registers of the
+  partitions are clocked in every cycle.
+- The partition is at 48.8% utilization on the trial outline. The outline
+  that 46% gives at RTL freeze is derived in the plan and not built yet.
+- One protocol counterexample rule (a last fill beat held until its tag is
+  written) is reached neither by the models nor by the bench
+  ([doc/protocol_models.rst](doc/protocol_models.rst)).
 
 ## Building and testing
 
 The project needs the machine's design tools, listed with their versions and
 the step each runs in [tools/README.rst](tools/README.rst), the `signoff`
-command, which is the project's sign-off, and OpenROAD-flow-scripts at
-`$FLOW_HOME`.
+command, which is the project's sign-off, OpenROAD-flow-scripts at
+`$FLOW_HOME`, and Rumur for the protocol models.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition through placement with its floorplan and equivalence checks, and the early sign-off of both levels; ends with `N passed, N failed` |
-| `make synth`, `make place` | synthesis and placement of both levels |
-| `make views` | the partition's abstract and timing views |
+| `make synth`, `make place`, `make route`, `make gds` | the flow stages of both levels |
+| `make eco` | the repair stage on each routed database, which gives the DEF and GDS that sign-off reads |
+| `make views` | the partition's abstract and timing views, from its repaired database |
+| `make signoff` | every level from its netlist to GDS, the full sign-off of both levels, then the project's own checks |
+| `make own-checks`, `make own-checks-bad` | the project's own checks, and each of them on a bad input |
 | `make model` | the protocol models (outside CI) |
 
 CI runs `.ci/run`, which calls `make ci`.
