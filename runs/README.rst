@@ -13,7 +13,7 @@ run                             stage reached     WNS        TNS        hold    
 `bank_group_06_sram_clock`_ 10  clock tree        not read   not read   +7.8 ps   527       \-     13,768 um2   ae451f1
 `bank_group_07_route`_ 11       routed, repaired  +8.8 ps    0          +10.4 ps  214       0      14,291 um2   ae451f1
 `bank_group_07_route`_ 13       routed, repaired  +33.7 ps   0          -2.1 ps   not read  0      14,272 um2   ae451f1
-`bank_group_08_signoff`_ 16    signed off        +22.2 ps   0          +11.6 ps  329       0      14,210 um2   bf468ff
+`bank_group_08_signoff`_ 19    signed off        +22.2 ps   0          +11.6 ps  329       0      14,210 um2   bf468ff
 `top_01_place`_                 placement         -170.4 ps  -52.3 ns   +5.6 ps   not run   \-     125,656 um2  \-
 `top_02_place`_                 placement         -65.1 ps   -427 ps    +5.8 ps   3,022     \-     125,634 um2  \-
 `top_03_place`_                 placement         -76.0 ps   -615 ps    +5.9 ps   0         \-     125,604 um2  \-

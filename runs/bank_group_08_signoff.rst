@@ -16,7 +16,10 @@ below the recorded one::
     fail power_mw: 12.395, recorded as 27.868 (within 0.557)
 
 Run 18 repeated the whole sign-off on the same layout with ``--record`` and
-ended ``SIGNOFF PASS tl1_bank_group: 27 passed``. Antennas are not applicable
+ended ``SIGNOFF PASS tl1_bank_group: 27 passed``. The GDS was later streamed
+again from the same database, and the new file differs in its header, so
+run 19 signed off that file once more, with the same figures and the same
+verdict. Antennas are not applicable
 (the kit has no antenna rules), and so are the frozen, rebuilt, levels,
 goals and faults checks.
 
