@@ -28,7 +28,7 @@ pins, and the levels and record checks (see below). The open items stand in
 
 ## Targets and measured results
 
-Partition figures come from sign-off run 18 (layout of the flow at
+Partition figures come from sign-off runs 18 and 19 (layout of the flow at
 `a18c762`), top figures from sign-off run 16 (layout of the flow at
 `d89dd34`), and the project's own checks from their runs on those two
 layouts at `7e7124d`. Power and IR figures rest on the stated SRAM power and
