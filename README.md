@@ -59,7 +59,7 @@ are estimates.
 | scan chains | 6 in each partition, 16 at the top | every scan flop on a chain, shift passes; partition 447 to 449 flops, top 63 to 658 | `7e7124d`, own check `check-scan-shift` |
 | control outputs after reset, four states | none unknown | none unknown | `7e7124d`, own check `check-four-state` |
 | cells, partition | 48,000 locked (24,000 planned) | 13,760 synthesized, 19,323 routed | `a18c762`, run 18 |
-| cells, top's own logic | 32,000 locked (16,000 to 22,000 planned) | 38,519 synthesized | run 16, `size` |
+| cells, top's own logic | 32,000 locked (16,000 to 22,000 planned) | 38,507 synthesized, 70,746 routed | `d89dd34`, run 16, `size` and `placement` |
 
 Open items:
 - The top's routing check counted 6,415 end-of-line keep-out markers on M5
