@@ -493,8 +493,8 @@ out smaller than estimated, and the top is above the estimate of 16,000 to
 22,000, mostly in the return registers. ``BANKS_PER_PARTITION`` stays at 4,
 the only legal value (see Sizing), and the design is neither padded nor cut
 to meet the estimates. Clock trees, repairs and scan stitching bring the
-routed block to about 144,000 cells, 19,323 in each partition and about
-67,200 in the top's own logic, of which 12,300 are the top's hold buffers
+routed block to about 148,000 cells, 19,323 in each partition and 70,746
+in the top's own logic, of which about 15,900 are the top's hold buffers
 (see the run records).
 
 The trial layout was built on the outline of the Floorplan section. The
