@@ -94,6 +94,20 @@ repair stage: hold before, after (FF)       -4.5 ps,    +7.3 ps,
 repair stage: hold buffers                  3,648       1,908
 ==========================================  ==========  ==========
 
+
+Run 18 was a full sign-off of run 17's layout, after partition sign-off
+run 19 had passed on the partition's current GDS. When these records were
+written it had passed every check that had ended (size, structure, design,
+placement, grid, crossings, rtl, equiv, bench, parasitics, electrical,
+slack, coverage, corners, macros, gatesim, power, lvs, routing, ir and
+mutants), and its DRC had checked 66 of its 456 windows in 26 minutes. Its
+own timing reports give setup +23.1 ps at SS and hold +3.5 ps at FF in
+``func``. The project's own checks on it gave flat setup +2.5 ps at SS and
+hold +8.0 ps at FF (the path from ``fill_data[509]`` into ``u_bank_group3``
+holds six hold buffers at the top and four in the partition), an IR map of
+1.37% and 1.30% at 1.25 times the sign-off power, and idle power at 15.9% of
+full load.
+
 =========================================  ======================
 sign-off run 16 (layout of top run 15)     figure
 =========================================  ======================

@@ -22,17 +22,21 @@ in [doc/integration.rst](doc/integration.rst), the protocol models in
 
 **The design is not signed off.** The partition is signed off
 (SIGNOFF PASS). Both levels reach GDS. The top's first full sign-off run
-passed 26 checks and failed its routing and DRC checks at the partitions'
-pins, and the levels and record checks (see below). The open items stand in
+(run 16) passed 26 checks and failed routing and DRC at the partitions'
+pins, levels and record. Its second (run 18), on the current abstract, had
+passed every check it had reached, routing, LVS, IR and mutants among them,
+when its DRC was still running. The open items stand in
 [signoff/pending](signoff/pending) and in the list under the table.
 
 ## Targets and measured results
 
 Partition figures come from sign-off runs 18 and 19 (layout of the flow at
-`a18c762`), top figures from sign-off run 16 (layout of the flow at
-`d89dd34`), and the project's own checks from their runs on those two
-layouts at `7e7124d`. Power and IR figures rest on the stated SRAM power and
-are estimates.
+`a18c762`). Top figures come from sign-off run 16 (layout of the flow at
+`d89dd34`) and from run 18 (layout of the flow at `fd0c253`, with the
+partition abstract that joins each pin's own wire to the pin), whose DRC had
+not ended when these results were written. The project's own checks ran on
+the layouts that the last column names. Power and IR figures rest on the
+stated SRAM power and are estimates.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
@@ -43,40 +47,37 @@ are estimates.
 | line and branch coverage | 90% | partition 100%, 100%; top 99.70%, 99.15% | `efbe79a`, `make ci` on a clean clone |
 | mutants caught, all and control | 85% and 70% | partition 29 of 30, 19 of 20; top 28 of 30, 19 of 20 | `efbe79a`, `make ci` on a clean clone |
 | setup and hold at SS, TT and FF, both modes, routed | no negative slack | partition +22.2 ps, +11.6 ps | `a18c762`, run 18, `slack` |
-| the same at the top, with the partition's views | no negative slack | setup +10.9 ps, hold +3.6 ps | `d89dd34`, run 16, `slack` |
-| the same flat across both levels | no negative slack | setup -7.9 ps at SS (open), hold +6.7 ps | `7e7124d`, own check `check-flat-timing` |
+| the same at the top, with the partition's views | no negative slack | setup +23.1 ps, hold +3.5 ps | `fd0c253`, run 18, `slack` (its timing reports) |
+| the same flat across both levels | no negative slack | setup +2.5 ps, hold +8.0 ps | `fd0c253`, run 18, own check `check-flat-timing` |
 | port register skew, clock slew | 55.6 ps, 60 ps | partition 16.1 ps, 26.3 ps | `a18c762`, run 18, `clocks` |
 | static IR drop of the partition at full load | 0.6% | VDD 0.26%, VSS 0.29% | `a18c762`, run 18, `ir` |
-| static IR drop of the top at full load | 1.8% | VDD 0.87%, VSS 0.77% | `d89dd34`, run 16, `ir` |
-| static IR drop at 1.25 times full load, levels added | 3% per rail | VDD 1.41%, VSS 1.33% | `7e7124d`, own check `check-ir-map` |
-| DRC and LVS | no class of error beyond a stock block's | partition passed; top LVS passed, DRC 42 via spacing markers at the partitions' pins (open) | runs 18 and 16 |
-| router's DRC at the top | no marker | 6,415 end-of-line markers at the partitions' pins (open) | `d89dd34`, run 16, `routing` |
-| idle and quarter-load power against full load | 15% and 40% | 15.8% (open) and 37.5%, full load 24.5 mW | `7e7124d`, own check `check-power` |
-| flops behind clock gates | at least 92% | partition 92.7%, top 97.0%, block 94.8% | `7e7124d`, own check `check-gated-flops` |
-| SLVT share of cells | at most 35% | partition 0.3%, top 6.9%, block 3.4% | `7e7124d`, own check `check-slvt` |
+| static IR drop of the top at full load | 1.8% | passed (VDD 0.87%, VSS 0.77% in run 16) | `fd0c253`, run 18, `ir` |
+| static IR drop at 1.25 times full load, levels added | 3% per rail | VDD 1.37%, VSS 1.30% | `fd0c253`, run 18, own check `check-ir-map` |
+| DRC and LVS | no class of error beyond a stock block's | partition passed; top LVS passed (run 18), DRC 42 via spacing markers at the partitions' pins (open, run 16) | partition run 19, top runs 16 and 18 |
+| router's DRC at the top | no marker | passed (6,415 markers in run 16, before the abstract's fix) | `fd0c253`, run 18, `routing` |
+| idle and quarter-load power against full load | 15% and 40% | 15.9% (open) and 37.5%, full load 24.2 mW | `fd0c253`, run 18, own check `check-power` |
+| flops behind clock gates | at least 92% | partition 92.7%, top 97.0%, block 94.8% | `7e7124d`, own check `check-gated-flops` on the synthesized netlists |
+| SLVT share of cells | at most 35% | partition 0.3%, top 4.3%, block 2.2% | `fd0c253`, run 18, own check `check-slvt` |
 | partition utilization | 46% | 48.8% on the trial outline (open) | `a18c762`, run 18 |
-| channels between partitions | at most 12 um | 9.94 um | `7e7124d`, own check `check-utilization` |
+| channels between partitions | at most 12 um | 9.94 um | `fd0c253`, run 18, own check `check-utilization` |
 | scan chains | 6 in each partition, 16 at the top | every scan flop on a chain, shift passes; partition 447 to 449 flops, top 63 to 658 | `7e7124d`, own check `check-scan-shift` |
-| control outputs after reset, four states | none unknown | none unknown | `7e7124d`, own check `check-four-state` |
+| control outputs after reset, four states | none unknown | none unknown | `7e7124d`, own check `check-four-state` on the RTL |
 | cells, partition | 48,000 locked (24,000 planned) | 13,760 synthesized, 19,323 routed | `a18c762`, run 18 |
 | cells, top's own logic | 32,000 locked (16,000 to 22,000 planned) | 38,507 synthesized, 70,746 routed | `d89dd34`, run 16, `size` and `placement` |
 
 Open items:
-- The top's routing check counted 6,415 end-of-line keep-out markers on M5
-  where the top's wires end on the partitions' north-edge pins, because the
-  partition's abstract showed each pin's own wire as an anonymous blockage.
-  The abstract now joins that wire to the pin, and a top built with it
-  (run 17) passed the routing and LVS checks. Its full sign-off is not
-  finished.
+- The top's full sign-off on the current abstract (run 18) has not ended
+  its DRC, so its levels, goals and record verdicts are missing too.
 - DRC counts 42 via spacing markers (V4, V5) where the top's vias on the
   partitions' edge pins meet the partition's own vias, which the abstract
   does not show.
 - The levels check found no partition run on the partition's GDS, which was
   streamed again after partition run 18, and the top has no recorded row in
   `runs/signoff.csv` yet.
-- Flat setup misses by 7.9 ps at SS on `fill_data` into `u_bank_group3`,
-  whose clock pin is reached 174 ps after its target. The top's own timing
-  with the partition's views meets.
+- Flat setup has 2.5 ps left at SS on `fill_data` into `u_bank_group3`
+  (it missed by 7.9 ps on the layout of run 15). The far partition's clock
+  pin is reached about 174 ps after its target, and the path holds ten
+  hold buffers.
 - Idle power is 15.8% of full load. The fill beat registers of the
   partitions are clocked in every cycle.
 - The partition is at 48.8% utilization on the trial outline. The outline
