@@ -135,7 +135,8 @@ The same setup path misses by 7.9 ps when both levels are timed flat
 (``check-flat-timing``). Power and IR rest on the stated SRAM power and are
 estimates.
 
-The layout picture ``top_09_route.png`` shows run 15. The IR maps
+The layout picture ``top_09_route.png`` shows run 17. The IR maps
 ``top_09_ir_vdd.png`` and ``top_09_ir_vss.png`` are those of the project's
-IR map check on run 16 and partition run 18, at 1.25 times the sign-off
-power (VDD 1.41%, VSS 1.33% with both levels' drops added).
+IR map check on run 18 and partition run 19, at 1.25 times the sign-off
+power (VDD 1.37%, VSS 1.30% with both levels' drops added). On run 16 it
+gave 1.41% and 1.33%.
