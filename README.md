@@ -60,7 +60,7 @@ stated SRAM power and are estimates.
 | SLVT share of cells | at most 35% | partition 0.3%, top 4.3%, block 2.2% | `fd0c253`, run 18, own check `check-slvt` |
 | partition utilization | 46% | 48.8% on the trial outline (open) | `a18c762`, run 18 |
 | channels between partitions | at most 12 um | 9.94 um | `fd0c253`, run 18, own check `check-utilization` |
-| scan chains | 6 in each partition, 16 at the top | every scan flop on a chain, shift passes; partition 447 to 449 flops, top 63 to 658 | `7e7124d`, own check `check-scan-shift` |
+| scan chains | 6 in each partition, 16 at the top | every scan flop on a chain, shift passes; partition 447 to 449 flops, top 63 to 658 | `fd0c253`, run 18, own check `check-scan-shift` |
 | control outputs after reset, four states | none unknown | none unknown | `7e7124d`, own check `check-four-state` on the RTL |
 | cells, partition | 48,000 locked (24,000 planned) | 13,760 synthesized, 19,323 routed | `a18c762`, run 18 |
 | cells, top's own logic | 32,000 locked (16,000 to 22,000 planned) | 38,507 synthesized, 70,746 routed | `d89dd34`, run 16, `size` and `placement` |
