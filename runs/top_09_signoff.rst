@@ -96,12 +96,18 @@ repair stage: hold buffers                  3,648       1,908
 
 
 Run 18 was a full sign-off of run 17's layout, after partition sign-off
-run 19 had passed on the partition's current GDS. When these records were
-written it had passed every check that had ended (size, structure, design,
-placement, grid, crossings, rtl, equiv, bench, parasitics, electrical,
-slack, coverage, corners, macros, gatesim, power, lvs, routing, ir and
-mutants), and its DRC had checked 66 of its 456 windows in 26 minutes. Its
-own timing reports give setup +23.1 ps at SS and hold +3.5 ps at FF in
+run 19 had passed on the partition's current GDS. It passed size,
+structure, design, placement, grid, crossings, rtl, equiv, bench,
+parasitics, electrical, slack, coverage, corners, macros, gatesim, power,
+lvs, routing, ir and mutants. Its DRC, over 456 windows in about two hours,
+still found the via spacing at the partitions' edge pins::
+
+    fail rule/V4.S.1-2-3: 36 of 'Min. spacing between V4 : 33nm' at (565.64, 3.92) in tl1_top, ... and 33 more; stock blocks have none
+    fail rule/V5.S.1-2-3: 6 of 'Min. spacing between V5 : 33nm' at (118.19, 212.78) in tl1_top, ... and 3 more; stock blocks have none
+
+Its clocks, sdc, constrained and exceptions checks, and with them levels,
+goals and record, had not ended when these records were written. Its own
+timing reports give setup +23.1 ps at SS and hold +3.5 ps at FF in
 ``func``. The project's own checks on it gave flat setup +2.5 ps at SS and
 hold +8.0 ps at FF (the path from ``fill_data[509]`` into ``u_bank_group3``
 holds six hold buffers at the top and four in the partition), an IR map of

@@ -23,9 +23,9 @@ in [doc/integration.rst](doc/integration.rst), the protocol models in
 **The design is not signed off.** The partition is signed off
 (SIGNOFF PASS). Both levels reach GDS. The top's first full sign-off run
 (run 16) passed 26 checks and failed routing and DRC at the partitions'
-pins, levels and record. Its second (run 18), on the current abstract, had
-passed every check it had reached, routing, LVS, IR and mutants among them,
-when its DRC was still running. The open items stand in
+pins, levels and record. Its second (run 18), on the current abstract, passed
+routing, LVS, IR, slack and mutants among 21 checks and failed DRC on the
+same via spacing, and its clock and constraint checks had not ended. The open items stand in
 [signoff/pending](signoff/pending) and in the list under the table.
 
 ## Targets and measured results
@@ -33,8 +33,9 @@ when its DRC was still running. The open items stand in
 Partition figures come from sign-off runs 18 and 19 (layout of the flow at
 `a18c762`). Top figures come from sign-off run 16 (layout of the flow at
 `d89dd34`) and from run 18 (layout of the flow at `fd0c253`, with the
-partition abstract that joins each pin's own wire to the pin), whose DRC had
-not ended when these results were written. The project's own checks ran on
+partition abstract that joins each pin's own wire to the pin), whose clocks,
+sdc, constrained, exceptions, levels and record checks had not ended when
+these results were written. The project's own checks ran on
 the layouts that the last column names. Power and IR figures rest on the
 stated SRAM power and are estimates.
 
@@ -53,7 +54,7 @@ stated SRAM power and are estimates.
 | static IR drop of the partition at full load | 0.6% | VDD 0.26%, VSS 0.29% | `a18c762`, run 18, `ir` |
 | static IR drop of the top at full load | 1.8% | passed (VDD 0.87%, VSS 0.77% in run 16) | `fd0c253`, run 18, `ir` |
 | static IR drop at 1.25 times full load, levels added | 3% per rail | VDD 1.37%, VSS 1.30% | `fd0c253`, run 18, own check `check-ir-map` |
-| DRC and LVS | no class of error beyond a stock block's | partition passed; top LVS passed (run 18), DRC 42 via spacing markers at the partitions' pins (open, run 16) | partition run 19, top runs 16 and 18 |
+| DRC and LVS | no class of error beyond a stock block's | partition passed; top LVS passed (run 18), DRC 42 via spacing markers at the partitions' pins (open) | partition run 19, top run 18 |
 | router's DRC at the top | no marker | passed (6,415 markers in run 16, before the abstract's fix) | `fd0c253`, run 18, `routing` |
 | idle and quarter-load power against full load | 15% and 40% | 15.9% (open) and 37.5%, full load 24.2 mW | `fd0c253`, run 18, own check `check-power` |
 | flops behind clock gates | at least 92% | partition 92.7%, top 97.0%, block 94.8% | `7e7124d`, own check `check-gated-flops` on the synthesized netlists |
@@ -66,8 +67,9 @@ stated SRAM power and are estimates.
 | cells, top's own logic | 32,000 locked (16,000 to 22,000 planned) | 38,507 synthesized, 70,746 routed | `d89dd34`, run 16, `size` and `placement` |
 
 Open items:
-- The top's full sign-off on the current abstract (run 18) has not ended
-  its DRC, so its levels, goals and record verdicts are missing too.
+- The top's full sign-off on the current abstract (run 18) had not ended
+  its clock and constraint checks, so its levels, goals and record verdicts
+  are missing too.
 - DRC counts 42 via spacing markers (V4, V5) where the top's vias on the
   partitions' edge pins meet the partition's own vias, which the abstract
   does not show.
