@@ -28,7 +28,7 @@ run                             stage reached     WNS        TNS        hold    
 `top_09_signoff`_ 13            routed, repaired  -3.3 ps    -23 ps     +10.3 ps  375       4,104  not read     bf468ff
 `top_09_signoff`_ 16            sign-off, failed  +10.9 ps   0          +3.6 ps   34        42     127,382 um2  bf468ff
 `top_09_signoff`_ 17            routed, repaired  +15.2 ps   0          +6.4 ps   32        4,104  not read     bf468ff
-`top_09_signoff`_ 18            sign-off partial  +23.1 ps   0          +3.5 ps   32        42     not read     bf468ff
+`top_09_signoff`_ 18            sign-off, failed  +23.1 ps   0          +3.5 ps   32        42     not read     bf468ff
 ==============================  ================  =========  =========  ========  ========  =====  ===========  =======
 
 Rows that share a record are numbered by run. For runs that reached the

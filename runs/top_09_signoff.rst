@@ -105,10 +105,13 @@ still found the via spacing at the partitions' edge pins::
     fail rule/V4.S.1-2-3: 36 of 'Min. spacing between V4 : 33nm' at (565.64, 3.92) in tl1_top, ... and 33 more; stock blocks have none
     fail rule/V5.S.1-2-3: 6 of 'Min. spacing between V5 : 33nm' at (118.19, 212.78) in tl1_top, ... and 3 more; stock blocks have none
 
-Its clocks, sdc, constrained and exceptions checks, and with them levels,
-goals and record, had not ended when these records were written. Its own
-timing reports give setup +23.1 ps at SS and hold +3.5 ps at FF in
-``func``. The project's own checks on it gave flat setup +2.5 ps at SS and
+Its clocks, sdc, constrained and exceptions checks passed after about 2.4
+hours, and the run ended ``SIGNOFF FAIL tl1_top (not signed off): 27
+passed; failed: drc, levels``, with setup +23.1 ps and hold +3.5 ps, and
+its 18 figures recorded in ``runs/signoff.csv``. The levels check still
+found no partition run on the partition's GDS, although partition run 19
+passed and its report holds the same SHA-256 for that file. The cause is
+not found yet. The project's own checks on it gave flat setup +2.5 ps at SS and
 hold +8.0 ps at FF (the path from ``fill_data[509]`` into ``u_bank_group3``
 holds six hold buffers at the top and four in the partition), an IR map of
 1.37% and 1.30% at 1.25 times the sign-off power, and idle power at 15.9% of

@@ -24,18 +24,16 @@ in [doc/integration.rst](doc/integration.rst), the protocol models in
 (SIGNOFF PASS). Both levels reach GDS. The top's first full sign-off run
 (run 16) passed 26 checks and failed routing and DRC at the partitions'
 pins, levels and record. Its second (run 18), on the current abstract, passed
-routing, LVS, IR, slack and mutants among 21 checks and failed DRC on the
-same via spacing, and its clock and constraint checks had not ended. The open items stand in
+27 checks, routing, LVS, IR, slack, clocks and mutants among them, and
+failed DRC on the same via spacing and levels. The open items stand in
 [signoff/pending](signoff/pending) and in the list under the table.
 
 ## Targets and measured results
 
 Partition figures come from sign-off runs 18 and 19 (layout of the flow at
-`a18c762`). Top figures come from sign-off run 16 (layout of the flow at
-`d89dd34`) and from run 18 (layout of the flow at `fd0c253`, with the
-partition abstract that joins each pin's own wire to the pin), whose clocks,
-sdc, constrained, exceptions, levels and record checks had not ended when
-these results were written. The project's own checks ran on
+`a18c762`). Top figures come from sign-off run 18 (layout of the flow at `fd0c253`,
+with the partition abstract that joins each pin's own wire to the pin), and
+where named from run 16 (layout of the flow at `d89dd34`). The project's own checks ran on
 the layouts that the last column names. Power and IR figures rest on the
 stated SRAM power and are estimates.
 
@@ -48,7 +46,7 @@ stated SRAM power and are estimates.
 | line and branch coverage | 90% | partition 100%, 100%; top 99.70%, 99.15% | `efbe79a`, `make ci` on a clean clone |
 | mutants caught, all and control | 85% and 70% | partition 29 of 30, 19 of 20; top 28 of 30, 19 of 20 | `efbe79a`, `make ci` on a clean clone |
 | setup and hold at SS, TT and FF, both modes, routed | no negative slack | partition +22.2 ps, +11.6 ps | `a18c762`, run 18, `slack` |
-| the same at the top, with the partition's views | no negative slack | setup +23.1 ps, hold +3.5 ps | `fd0c253`, run 18, `slack` (its timing reports) |
+| the same at the top, with the partition's views | no negative slack | setup +23.1 ps, hold +3.5 ps | `fd0c253`, run 18, `slack` |
 | the same flat across both levels | no negative slack | setup +2.5 ps, hold +8.0 ps | `fd0c253`, run 18, own check `check-flat-timing` |
 | port register skew, clock slew | 55.6 ps, 60 ps | partition 16.1 ps, 26.3 ps | `a18c762`, run 18, `clocks` |
 | static IR drop of the partition at full load | 0.6% | VDD 0.26%, VSS 0.29% | `a18c762`, run 18, `ir` |
@@ -67,15 +65,12 @@ stated SRAM power and are estimates.
 | cells, top's own logic | 32,000 locked (16,000 to 22,000 planned) | 38,507 synthesized, 70,746 routed | `d89dd34`, run 16, `size` and `placement` |
 
 Open items:
-- The top's full sign-off on the current abstract (run 18) had not ended
-  its clock and constraint checks, so its levels, goals and record verdicts
-  are missing too.
+- The levels check of run 18 finds no partition run on the partition's
+  GDS, although partition run 19 passed on a file with the same SHA-256.
+  The cause is not found yet.
 - DRC counts 42 via spacing markers (V4, V5) where the top's vias on the
   partitions' edge pins meet the partition's own vias, which the abstract
   does not show.
-- The levels check found no partition run on the partition's GDS, which was
-  streamed again after partition run 18, and the top has no recorded row in
-  `runs/signoff.csv` yet.
 - Flat setup has 2.5 ps left at SS on `fill_data` into `u_bank_group3`
   (it missed by 7.9 ps on the layout of run 15). The far partition's clock
   pin is reached about 174 ps after its target, and the path holds ten
