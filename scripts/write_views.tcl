@@ -55,8 +55,12 @@ if {$::env(VIEW_CORNER) eq "typical"} {
   set lines [split [read $file] "\n"]
   close $file
 
-  # pin shapes by layer and micron column
+  # pin shapes by layer and micron column, then the blockages split at them;
+  # a macro lists its pins before its blockages
   set pins {}
+  set obs {}
+  set grown {}
+  set split 0
   set section ""
   foreach line $lines {
     if {[regexp {^\s*PIN (\S+)} $line -> pin_name]} {
@@ -64,21 +68,14 @@ if {$::env(VIEW_CORNER) eq "typical"} {
     } elseif {[regexp {^\s*OBS} $line]} {
       set section obs
     } elseif {[regexp {^\s*LAYER (\S+)} $line -> layer]} {
-    } elseif {$section eq "pin" && [regexp {RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> x0 y0 x1 y1]} {
-      dict lappend pins $layer,[expr {int($x0)}] [list $pin_name [list $x0 $y0 $x1 $y1]]
-    }
-  }
-
-  # blockages split at the pins
-  set obs {}
-  set grown {}
-  set split 0
-  set section ""
-  foreach line $lines {
-    if {[regexp {^\s*OBS} $line]} {
-      set section obs
-    } elseif {[regexp {^\s*LAYER (\S+)} $line -> layer]} {
-    } elseif {$section eq "obs" && [regexp {RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> x0 y0 x1 y1]} {
+    } elseif {[regexp {RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> x0 y0 x1 y1]} {
+      if {$section eq "pin"} {
+        dict lappend pins $layer,[expr {int($x0)}] [list $pin_name [list $x0 $y0 $x1 $y1]]
+        continue
+      }
+      if {$section ne "obs"} {
+        continue
+      }
       set pieces [list [list $x0 $y0 $x1 $y1]]
       for {set bin [expr {int($x0) - 2}]} {$bin <= int($x1)} {incr bin} {
         if {![dict exists $pins $layer,$bin]} {
