@@ -10,8 +10,11 @@ rtl_tl1_top := $(sort $(wildcard rtl/*.sv))
 blackbox_tl1_top := tl1_bank_group
 
 # DFFHQx4 has no scan twin. The platform sets this list after the design's
-# configuration, so it is given on the flow's command line.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# configuration, so it is given on the flow's command line. The platform bars
+# every cell with xp in its name; here the delay cells HB1xp67 to HB4xp67 are
+# left free for hold repair, where one takes the place of up to four buffers.
+DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 results = build/$(1)/orfs/results/asap7/$(1)/base
 hooks = $(sort $(shell grep -o 'flow/scripts/[a-z_]*\.tcl' flow/$(1)/config.mk))
@@ -90,11 +93,14 @@ eco-%: gds-%
 	  "$(call eco,$*) && $(call publish,$(call results,$*)/7_eco.def,build/$*/final.def) && \
 	  $(call publish,$(call results,$*)/7_eco.gds,build/$*/final.gds)"
 
-# partition views from its final database, each corner in a session of its own
+# partition views from its final database, each corner in a session of its own,
+# and the partition's vias near its edge added to the abstract
 views: eco-tl1_bank_group
 	scripts/stage.sh build/tl1_bank_group/views.stamp $(call results,tl1_bank_group)/7_eco.odb \
-	  constraints/tl1_bank_group.sdc scripts/write_views.tcl tools/write_views.sh -- \
-	  "$(call write_views,tl1_bank_group,7_eco.odb)"
+	  build/tl1_bank_group/final.gds constraints/tl1_bank_group.sdc scripts/write_views.tcl \
+	  scripts/abstract_cuts.py tools/write_views.sh -- \
+	  "$(call write_views,tl1_bank_group,7_eco.odb) && \
+	  $(PYTHON_EXE) scripts/abstract_cuts.py build/tl1_bank_group/final.gds build/tl1_bank_group/views/tl1_bank_group.lef"
 
 # SRAM views for sign-off's power and IR, whose macro power is the stated figure
 sram_libs := $(addprefix build/sram_libs/,fakeram_256x128.lib fakeram7_64x28.lib)
