@@ -72,20 +72,83 @@ proc remove_constant {inst} {
   }
 }
 
-# flops by clock domain, along a serpentine over 10 um strips
-set domains {}
+# clock gate of a flop, or the empty string for a flop on the free tree
+proc clock_gate {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    } elseif {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+}
+
+proc serpentine {x y strip} {
+  set row [expr {int($y / $strip)}]
+  list $row [expr {$row % 2 ? -$x : $x}]
+}
+
+# flops by clock domain and clock gate
+set groups {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set root [clock_root [[$inst findITerm CLK] getNet]]
+  set net [[$inst findITerm CLK] getNet]
+  set root [clock_root $net]
   if {$root eq ""} {
     error "scan stitch: no clock port found for [$inst getName]"
   }
-  lassign [$inst getLocation] x y
-  set row [expr {$y / $strip}]
-  set key [expr {$row % 2 ? -$x : $x}]
-  dict lappend domains $root [list $row $key $inst]
+  dict lappend groups [list $root [clock_gate $net]] $inst
+}
+set roots [lsort -unique [lmap key [dict keys $groups] {lindex $key 0}]]
+
+# Each chain runs through one clock gate's flops before the next gate's, so
+# that consecutive flops share a leaf of the tree and a link needs no hold
+# buffer. Gates are taken along a serpentine over 10 um strips by the centre
+# of their flops, and flops within a gate the same way. Flops on the free
+# tree form one group.
+set domains {}
+foreach root $roots {
+  set ordered {}
+  set gates 0
+  dict for {key members} $groups {
+    if {[lindex $key 0] ne $root} {
+      continue
+    }
+    incr gates
+    set sum_x 0.0
+    set sum_y 0.0
+    set placed {}
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend placed [list {*}[serpentine $x $y $strip] $inst]
+    }
+    set placed [lsort -integer -index 0 [lsort -real -index 1 $placed]]
+    set centre [serpentine [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $strip]
+    lappend ordered [list {*}$centre [lmap entry $placed {lindex $entry 2}]]
+  }
+  set flops {}
+  foreach group [lsort -integer -index 0 [lsort -real -index 1 $ordered]] {
+    lappend flops {*}[lindex $group 2]
+  }
+  dict set domains $root $flops
+  puts "scan stitch: $root, [llength $flops] flops in $gates groups by clock gate"
 }
 
 # scan inputs that nothing reads yet
@@ -123,7 +186,7 @@ dict incr counts [lindex $names 0] $left
 # stitch, SI from the previous flop's QN, so every link inverts
 set next 0
 foreach root $names {
-  set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $domains $root]]] {lindex $entry 2}]
+  set flops [dict get $domains $root]
   set chains [dict get $counts $root]
   set length [expr {([llength $flops] + $chains - 1) / $chains}]
   for {set chain 0} {$chain < $chains} {incr chain} {
