@@ -42,8 +42,8 @@ set_load 5 [all_outputs]
 # Hub inputs and lane outputs leave 40% of the period inside the partition.
 # fill_data comes straight from the top's pins, whose 610 ps budget plus the
 # wire to the partition gives 660 ps. fill_valid is one top pin that reaches
-# all four partitions over up to 590 um, so it is given 900 ps and goes
-# straight into the partition's input register. Scan ports join top pins with
+# all four partitions over up to 280 um from the foot of the middle channel,
+# so it is given 850 ps and goes straight into the partition's input register. Scan ports join top pins with
 # a 222 ps budget through a buffered wire of up to 180 ps, which leaves 400 ps
 # outside.
 source /opt/signoff/sdc.tcl
@@ -73,7 +73,7 @@ if {$mode eq "shift"} {
 
   set_input_delay {*}$core -max 660 $fill_in
   set_input_delay {*}$core -min 0 $fill_in
-  set_input_delay {*}$core -max 900 $fill_valid_in
+  set_input_delay {*}$core -max 850 $fill_valid_in
   set_input_delay {*}$core -min 0 $fill_valid_in
 
   set_input_delay {*}$core -max 400 $scan_in

@@ -342,8 +342,8 @@ Pins
      - 512
      - M5, M7
    * - miss, control, ``fill_valid``, ``fill_credit``, clocks, resets
-     - south, at the foot of the channel between ``u_bank_group0`` and
-       ``u_bank_group1``
+     - south, at the foot of the channel between ``u_bank_group1`` and
+       ``u_bank_group2``
      - 146
      - M5, M7
    * - scan chains of partition q
@@ -400,7 +400,8 @@ the return stage take 60% of the period outside (667 ps). ``fill_data``
 comes straight from the top's pins under each partition and takes 660 ps
 outside, which is the top's 610 ps and 50 ps of wire from the south edge.
 ``fill_valid`` is a single top pin that reaches all four partitions, across
-up to 590 um, so it takes 900 ps outside, and each partition registers the
+up to 280 um from the foot of the channel between ``u_bank_group1`` and
+``u_bank_group2``, so it takes 850 ps outside, and each partition registers the
 beat at its edge and writes its fill buffer one cycle later. The scan ports
 of the partition take 400 ps outside, the top's 222 ps and up to 180 ps of
 buffered wire.
@@ -520,14 +521,65 @@ quantity                               derivation                               
 partition content                      2,975 um² cells + 11,236 um² macros                 14,211 um²
 partition area at 46% utilization      14,211 / 0.46                                       30,893 um²
 partition outline                      147.84 x 208.98 um, on the 0.192 um track grid      30,896 um²
-channels                               as built                                            9.94 um
+channels                               as built on the trial outline                       9.94 um
 outline width                          4 x 147.84 + 3 x 9.94 + 2 x 4.22 um margins         629.6 um
 outline height                         629.6 / 1.6                                         393.5 um
 notch                                  40% of the width by 40% of the height               251.8 x 157.4 um
 height under the notch                 393.5 - 157.4                                       236.1 um
-outline area                           629.6 x 393.5 - 251.8 x 157.4                       208,120 um²
+outline area                           629.6 x 393.5 - 251.84 x 157.4                      208,114 um²
 =====================================  ==================================================  ==============
 
 The height under the notch leaves a strip of 23 um above the partitions,
-against 12 um on the trial outline. The layouts signed off in this revision
-still use the trial outline of the Floorplan section.
+against 12 um on the trial outline. Both levels are built on this outline.
+The partitions stand at x = 4.224, 162.048, 319.872 and 477.696 um, 157.824
+um apart on the 0.192 um grid, which leaves channels of 9.98 um, and at
+y = 3.84 to 212.82 um, with margins of 4.224 um in the west and 4.064 um in
+the east. The notch occupies x = 377.8 to 629.6 um and y = 236.1 to
+393.5 um. Its west edge holds 1,028 pins over 157.4 um (6.5 pins per um)
+and the request edge 984 pins over 176 um (5.6 pins per um).
+
+Clock distribution
+------------------
+
+Both clocks enter on the south edge, side by side at the foot of the channel
+between ``u_bank_group1`` and ``u_bank_group2`` (x = 314.9 um), together
+with the miss, control, fill handshake, reset and scan enable pins. One
+trunk of BUFx12f runs up that channel to the strip, where it parts at
+y = 215.8 um. From there the branch to the top's own tree is about 100 to
+300 um long to the hub and under 100 um to the return stage, and every
+partition clock pin stands on its partition's north edge, 36.8 um inside its
+west edge (x = 41, 199, 357 and 515 um), so the branches to the partitions
+are 274, 116, 42 and 200 um long. From the foot of the channel between
+``u_bank_group0`` and ``u_bank_group1``, where the trial layout had the
+pins, the path to ``u_bank_group3`` was about 590 um. Sharing the trunk keeps
+the part of the tree that the two levels do not share, and the OCV derate
+on it, as short as the strip allows.
+
+=========================================  ==================================================
+part                                       structure
+=========================================  ==================================================
+trunk                                      BUFx12f about every 72 um up the channel
+top's registers and clock gates            tree built from the split, with clock wires
+                                           estimated on M5
+tag macros' clock pins                     each on the leaf nearest its pin, behind a buffer
+                                           of its own, never on a tree of their own
+partition clock pins                       a branch of BUFx12f every 80 um along the strip
+                                           from the split to 3 um above the pin
+balance                                    a partition's registers are clocked at its pin's
+                                           arrival plus its own mean insertion delay (the
+                                           midpoint of the shortest and longest clock tree
+                                           path of its view at that corner)
+=========================================  ==================================================
+
+Where the longest branch clocks its partition's registers more than 10 ps
+after the mean of the top's registers at SS, the top's tree is delayed at
+the split by BUFx4 stages. Each partition that is then more than 10 ps
+early gets BUFx4 stages in front of its pin. Every partition's registers
+must be clocked within 20 ps of the top's mean at SS and at FF, which the
+clock tree step reports at both corners. ``ctrl_clk`` is delayed at its root
+until its mean latency at SS is within 20 ps of that of ``clk``.
+
+Clock gates are placed next to their registers, never near the root. Each
+scan chain runs through the flops of one clock gate before it moves to the
+next, gates and flops taken along a serpentine over 10 um strips, so that
+consecutive flops mostly share a leaf and a link needs no hold buffer.

@@ -16,28 +16,34 @@ FIRST = 25.0
 OFFSET = {"VDD": 4.0, "VSS": -4.0}
 POINTS = (-8.0, -4.0, 0.0, 4.0, 8.0)
 
-# the L outline: the 600 x 375 um rectangle less its northeast notch
-OUTLINE = (0.0, 0.0, 600.0, 375.0)
-NOTCH = (360.0, 225.0, 600.0, 375.0)
+
+def outline(text, units):
+    match = re.search(r"DIEAREA((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)\s*;", text)
+    if not match:
+        raise SystemExit("power sources: no DIEAREA in the DEF")
+    points = [(int(x) / units, int(y) / units) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", match.group(1))]
+    if len(points) == 2:
+        (x0, y0), (x1, y1) = points
+        points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+    return points
 
 
-def inside(x, y):
-    x0, y0, x1, y1 = OUTLINE
-    if not (x0 < x < x1 and y0 < y < y1):
-        return False
-    nx0, ny0, nx1, ny1 = NOTCH
-    return not (nx0 <= x <= nx1 and ny0 <= y <= ny1)
+# even-odd rule on the outline's polygon
+def inside(polygon, x, y):
+    crossings = 0
+    for (x0, y0), (x1, y1) in zip(polygon, polygon[1:] + polygon[:1]):
+        if (y0 > y) != (y1 > y) and x < x0 + (y - y0) * (x1 - x0) / (y1 - y0):
+            crossings += 1
+    return crossings % 2 == 1
 
 
-def straps(def_path):
-    text = open(def_path).read()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+def straps(text, units):
     section = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
     found = {"VDD": [], "VSS": []}
     for net in found:
         start = re.search(r"\n\s*- %s\b" % net, section)
         if not start:
-            raise SystemExit(f"power sources: no special net {net} in {def_path}")
+            raise SystemExit(f"power sources: no special net {net} in the DEF")
         body = section[start.end():section.index(";", start.end())]
         pattern = r"M9 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)"
         for width, x0, y0, x1, y1 in re.findall(pattern, body):
@@ -50,7 +56,7 @@ def straps(def_path):
             found[net].append(((x0 - half) / units, min(y0, y1) / units, (x0 + half) / units, max(y0, y1) / units))
     for net, shapes in found.items():
         if not shapes:
-            raise SystemExit(f"power sources: no vertical M9 strap of {net} in {def_path}")
+            raise SystemExit(f"power sources: no vertical M9 strap of {net} in the DEF")
     return found
 
 
@@ -62,14 +68,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_path")
     args = parser.parse_args()
-    shapes = straps(args.def_path)
+    text = open(args.def_path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    polygon = outline(text, units)
+    shapes = straps(text, units)
 
     sources = {"VDD": [], "VSS": []}
-    for i in range(int(OUTLINE[2] // PITCH) + 1):
-        for j in range(int(OUTLINE[3] // PITCH) + 1):
+    width = max(x for x, y in polygon)
+    height = max(y for x, y in polygon)
+    for i in range(int(width // PITCH) + 1):
+        for j in range(int(height // PITCH) + 1):
             x = FIRST + PITCH * i
             y = FIRST + PITCH * j
-            if not inside(x, y):
+            if not inside(polygon, x, y):
                 continue
             net = "VDD" if (i + j) % 2 == 0 else "VSS"
             strap_x = x + OFFSET[net]

@@ -120,57 +120,117 @@ estimate_parasitics -placement
 
 # Hardened blocks onto the tree
 # A block's registers are clocked its own mean insertion delay after its
-# clock pin. That delay is taken as the midpoint of the shortest and longest
-# clock tree path of its slow view. Each block pin gets a chain of strong
-# buffers of its own from the clock's root, up from the root and then across
-# to the pin, with further buffers in front of the pin until the clock
-# reaches it that much before the mean of the top's own registers.
-proc late_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene slow $pin]
+# clock pin, taken at each corner as the midpoint of the shortest and longest
+# clock tree path of that corner's view. Each block pin gets a trunk of strong
+# buffers of its own from the clock's root, across the strip to above the pin
+# and down to it. Where a trunk is too long for the block's registers to meet
+# the mean of the top's own registers, the top's tree is delayed at its root
+# instead, and the nearer blocks get buffers in front of their pins, so that
+# every block's registers are clocked within about 10 ps of the top's mean.
+proc late_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner $pin]
   if {[regexp {\([^ ]+ \^\) r [0-9.-]+:([0-9.-]+)} $text -> late]} {
     return $late
   }
-  return 0.0
+  error "clock tree: no arrival at [get_full_name $pin] at the $corner corner"
 }
 
-proc insertion_delay {master} {
-  set path [lsearch -inline -glob $::env(SLOW_LIB_FILES) */${master}_slow.lib]
+proc insertion_delay {master corner} {
+  set files [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
+  set path [lsearch -inline -glob $files */${master}_${corner}.lib]
   set file [open $path]
   set text [read $file]
   close $file
   set delays {}
   set pattern {timing_type : TYPE;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)}
   foreach type {min_clock_tree_path max_clock_tree_path} {
-    regexp [string map [list TYPE $type] $pattern] $text -> delay
+    if {![regexp [string map [list TYPE $type] $pattern] $text -> delay]} {
+      error "clock tree: no $type in $path"
+    }
     lappend delays $delay
   }
   expr {([lindex $delays 0] + [lindex $delays 1]) / 2}
 }
 
+# how much later than the top's mean a block's registers are clocked
+proc block_offset {iterm root corner} {
+  set inst [$iterm getInst]
+  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  expr {[late_arrival $pin $corner] + [insertion_delay [[$inst getMaster] getName] $corner] \
+    - [mean_clock_arrival $root $corner]}
+}
+
+proc report_block_offsets {label wanted} {
+  foreach iterm $::block_clock_pins {
+    set root [lindex [dict get $wanted $iterm] 0]
+    set offsets [lmap corner {slow fast} {format %.1f [block_offset $iterm $root $corner]}]
+    puts "clock tree: $label [[$iterm getInst] getName] registers [join $offsets { ps at SS, }] ps at FF from the top's mean"
+  }
+}
+
 if {[llength $::block_clock_pins]} {
   set spacing 80.0
+  set ::clock_tree_built 1
+  source [file normalize [file join [file dirname [info script]] ../../constraints/$::env(DESIGN_NAME).sdc]]
+  estimate_parasitics -placement
+
+  # taps: the root and every buffer of the free tree, with its place and arrival
+  set root [lindex [dict get $wanted [lindex $::block_clock_pins 0]] 0]
+  set port [$block findBTerm $root]
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set taps [list [list [$port getNet] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] 0.0]]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [ungated_root $net] ne [list $root 0]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend taps [list $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [late_arrival [get_pins [$inst getName]/Y] slow]]
+  }
+  set means [dict create slow [mean_clock_arrival $root slow] fast [mean_clock_arrival $root fast]]
+  puts [format "clock tree: top's mean latency %.1f ps at SS, %.1f ps at FF, %d taps on the free tree" \
+    [dict get $means slow] [dict get $means fast] [llength $taps]]
+
+  # Each block pin hangs on the latest tap from which a chain of BUFx12f,
+  # taken at 0.5 ps a micron, still reaches it early enough for the block's
+  # registers to meet the top's mean, so that the block and the top share as
+  # much of the tree as they can.
   foreach iterm $::block_clock_pins {
     set inst [$iterm getInst]
-    set root [lindex [dict get $wanted $iterm] 0]
-    set port [$block findBTerm $root]
-    $iterm connect [$port getNet]
-    set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-    set root_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set root_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     lassign [$iterm getAvgXY] found pin_x pin_y
     set pin_x [expr {$pin_x / double($dbu)}]
     set pin_y [expr {$pin_y / double($dbu)}]
-    set turn_y [expr {$pin_y + 3.0}]
+    set need [expr {[dict get $means slow] - [insertion_delay [[$inst getMaster] getName] slow] - 15.0}]
+    set best [lindex $taps 0]
+    foreach tap $taps {
+      lassign $tap net x y arrival
+      set reach [expr {$arrival + 0.5 * (abs($x - $pin_x) + abs($y - $pin_y))}]
+      if {$reach <= $need && $arrival > [lindex $best 3]} {
+        set best $tap
+      }
+    }
+    lassign $best net tap_x tap_y arrival
+    $iterm connect $net
 
-    # places along the path, from the pin back to the root
-    set length [expr {abs($turn_y - $root_y) + abs($pin_x - $root_x)}]
+    # places along the path, from the pin up to the turn, across and on to the tap
+    set turn_y [expr {$pin_y + 3.0}]
+    set legs [list 3.0 [expr {abs($tap_x - $pin_x)}] [expr {abs($tap_y - $turn_y)}]]
+    set length [tcl::mathop::+ {*}$legs]
     set places {}
-    for {set along [expr {$length - 3.0}]} {$along > $spacing / 2} {set along [expr {$along - $spacing}]} {
-      if {$along <= abs($turn_y - $root_y)} {
-        lappend places [list $root_x [expr {$root_y + $along}]]
+    for {set along [expr {$spacing / 2}]} {$along < $length - $spacing / 2} {set along [expr {$along + $spacing}]} {
+      if {$along <= 3.0} {
+        lappend places [list $pin_x [expr {$pin_y + $along}]]
+      } elseif {$along <= 3.0 + [lindex $legs 1]} {
+        set across [expr {$along - 3.0}]
+        lappend places [list [expr {$pin_x + ($tap_x > $pin_x ? $across : -$across)}] $turn_y]
       } else {
-        set across [expr {$along - abs($turn_y - $root_y)}]
-        lappend places [list [expr {$root_x + ($pin_x > $root_x ? $across : -$across)}] $turn_y]
+        set up [expr {$along - 3.0 - [lindex $legs 1]}]
+        lappend places [list $tap_x [expr {$turn_y + ($tap_y > $turn_y ? $up : -$up)}]]
       }
     }
     set load [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
@@ -182,29 +242,72 @@ if {[llength $::block_clock_pins]} {
       }
       set load [get_pins $name/A]
     }
-    puts "clock tree: [$inst getName] fed over [llength $places] buffers along [format %.0f $length] um"
+    puts [format "clock tree: %s on %s (%.1f ps at SS) over %d buffers along %.0f um" [$inst getName] \
+      [$net getName] $arrival [llength $places] $length]
   }
 
   set ::clock_tree_built 1
   source [file normalize [file join [file dirname [info script]] ../../constraints/$::env(DESIGN_NAME).sdc]]
   estimate_parasitics -placement
+  report_block_offsets "trunks built," $wanted
+
+  # Where a block is late even from the root, the top's tree is delayed
+  # behind the root, which the blocks hung on the root are not.
+  set links 0
+  while {$links < 48} {
+    set latest [tcl::mathfunc::max {*}[lmap iterm $::block_clock_pins {block_offset $iterm $root slow}]]
+    if {$latest < 10.0} {
+      break
+    }
+    set tree_pins {}
+    foreach iterm [[$port getNet] getITerms] {
+      set name [[$iterm getInst] getName]
+      if {[$iterm isInputSignal] && ![string match *_clock_feed* $name] && ![[[$iterm getInst] getMaster] isBlock]} {
+        lappend tree_pins [get_pins $name/[[$iterm getMTerm] getName]]
+      }
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $tree_pins -location [list [lindex $taps 0 1] [expr {[lindex $taps 0 2] + 3.0}]] \
+      -buffer_name ${root}_tree_delay -net_name ${root}_tree_delay
+    estimate_parasitics -placement
+    incr links
+  }
+  puts "clock tree: top's tree delayed by $links buffers behind its root"
+
+  # Early blocks get BUFx4 stages in front of their pins, as long as the
+  # last stage's step at each corner says that the next one brings the worse
+  # of the two corners closer to the top's mean.
   foreach iterm $::block_clock_pins {
     set inst [$iterm getInst]
-    set root [lindex [dict get $wanted $iterm] 0]
-    set target [expr {[mean_clock_arrival $root slow] - [insertion_delay [[$inst getMaster] getName]]}]
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     lassign [$iterm getAvgXY] found x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.0}]]
+    set slow [block_offset $iterm $root slow]
+    set fast [block_offset $iterm $root fast]
+    set step_slow 0.0
+    set step_fast 0.0
     set links 0
-    while {[late_arrival $pin] < $target - 10.0 && $links < 32} {
+    while {$links < 32 && $slow < -10.0} {
+      if {$links > 0} {
+        set now [tcl::mathfunc::max [expr {abs($slow)}] [expr {abs($fast)}]]
+        set next [tcl::mathfunc::max [expr {abs($slow + $step_slow)}] [expr {abs($fast + $step_fast)}]]
+        if {$next >= $now} {
+          break
+        }
+      }
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $pin] -location $location \
         -buffer_name [$inst getName]_clock -net_name [$inst getName]_clock
       estimate_parasitics -placement
+      set new_slow [block_offset $iterm $root slow]
+      set new_fast [block_offset $iterm $root fast]
+      set step_slow [expr {$new_slow - $slow}]
+      set step_fast [expr {$new_fast - $fast}]
+      set slow $new_slow
+      set fast $new_fast
       incr links
     }
-    puts [format "clock tree: %s after %d buffers, %.1f ps for a target of %.1f ps" \
-      [$inst getName] $links [late_arrival $pin] $target]
+    puts "clock tree: [$inst getName] padded by $links buffers"
   }
+  report_block_offsets "balanced," $wanted
 }
 
 # Clocks that are timed together must reach their registers together, but

@@ -24,7 +24,10 @@ if {[llength $partitions] != 4 || [llength $tag_srams] != 8} {
 set width [expr {[[[lindex $partitions 0] getMaster] getWidth] / double($dbu)}]
 set pitch [on_grid [expr {$width + 10.0}] $grid]
 set south [on_grid 3.84 $grid]
-set west [on_grid [expr {(600.0 - 3 * $pitch - $width) / 2}] $grid]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set west [on_grid [expr {($die_width - 3 * $pitch - $width) / 2}] $grid]
 foreach inst $partitions {
   regexp {u_bank_group([0-3])} [$inst getName] -> index
   place_macro -macro_name [$inst getName] -location [list [expr {$west + $index * $pitch}] $south] -orientation R0
@@ -35,7 +38,7 @@ foreach inst $partitions {
 # mirrored so that their pin edges face east.
 set sram_height [expr {[[[lindex $tag_srams 0] getMaster] getHeight] / double($dbu)}]
 set column_x [on_grid 80.0 $grid]
-set column_top 368.0
+set column_top [expr {$die_height - 7.0}]
 foreach inst $tag_srams {
   regexp {u_tag_sram([0-7])} [$inst getName] -> index
   set y [on_grid [expr {$column_top - ($index + 1) * ($sram_height + 12.0)}] $grid]

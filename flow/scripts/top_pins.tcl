@@ -1,7 +1,16 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set notch_x 360.0
-set notch_y 225.0
+
+# the notch's inner corner is the die polygon's one vertex off the bounding box
+set die [$block getDieArea]
+set die_height [expr {[$die yMax] / double($dbu)}]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  if {$x > 0 && $x < [$die xMax] && $y > 0 && $y < [$die yMax]} {
+    set notch_x [expr {$x / double($dbu)}]
+    set notch_y [expr {$y / double($dbu)}]
+  }
+}
 set ::track 0.048
 set ::offset 0.012
 
@@ -97,7 +106,7 @@ foreach name [port_names ret_texel*] {
 set west_returns [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $west_returns]] {lindex $entry 2}]
 set west_returns [concat $west_returns [port_names ret_valid*]]
 set first [expr {ceil(($notch_y + 2.0 - $::offset) / $::track)}]
-set step [expr {max(2, int((375.0 - 2.0 - $notch_y - 2.0) / [llength $west_returns] / $::track))}]
+set step [expr {max(2, int(($die_height - 2.0 - $notch_y - 2.0) / [llength $west_returns] / $::track))}]
 set index 0
 foreach name $west_returns {
   set y [expr {$::offset + ($first + $index * $step) * $::track}]
@@ -126,14 +135,43 @@ foreach inst [$block getInsts] {
 }
 
 # requests on the west edge beside the hub
-set_io_pin_constraint -region left:214-372 -pin_names [port_names {req_*}]
+set_io_pin_constraint -region left:[expr {round($notch_y - 22.0)}]-[expr {round($die_height - 3.0)}] -pin_names [port_names {req_*}]
 
-# Miss, control, fill handshake, clocks, resets, the scan enable and the top's
-# own chains share the foot of the channel between partitions 0 and 1, between
-# the fill data pins of the two partitions.
+# Miss, control, fill handshake, clocks, resets, the scan enable and the
+# top's own chains share the foot of the channel between partitions 1 and 2,
+# between the fill pins of partition 1 and the scan pins of partition 2.
+# Both clocks enter side by side at the channel's centre, from where one
+# trunk runs up the channel to the strip and parts there for the hub, the
+# return stage and the four partitions.
+set foot_west 0.0
+set foot_east 1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tl1_bank_group"} {
+    continue
+  }
+  regexp {u_bank_group([0-3])} [$inst getName] -> partition
+  dict set partition_box $partition [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set x [expr {[lindex [$iterm getAvgXY] 1] / double($dbu)}]
+    if {$partition == 1 && [string match fill_* $pin]} {
+      set foot_west [expr {max($foot_west, $x + 1.0)}]
+    } elseif {$partition == 2 && [string match scan_* $pin]} {
+      set foot_east [expr {min($foot_east, $x - 1.0)}]
+    }
+  }
+}
+set channel_west [expr {[[dict get $partition_box 1] xMax] / double($dbu)}]
+set channel_east [expr {[[dict get $partition_box 2] xMin] / double($dbu)}]
+set channel_centre [expr {($channel_west + $channel_east) / 2}]
+place_pin -pin_name clk -layer M5 -location [list [free_track $channel_centre] 0.096] -pin_size {0.024 0.192}
+place_pin -pin_name ctrl_clk -layer M5 -location [list [free_track [expr {$channel_centre - 2.0}]] 0.096] -pin_size {0.024 0.192}
+
+set foot_west [expr {round($foot_west)}]
+set foot_east [expr {round($foot_east)}]
 set own_chains {}
 for {set chain 24} {$chain < 40} {incr chain} {
   lappend own_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set_io_pin_constraint -region bottom:127-172 -pin_names [concat \
-  [port_names {miss_* fill_valid fill_credit axi_* clk ctrl_clk rst_n ctrl_rst_n scan_en}] $own_chains]
+set_io_pin_constraint -region bottom:$foot_west-$foot_east -pin_names [concat \
+  [port_names {miss_* fill_valid fill_credit axi_* rst_n ctrl_rst_n scan_en}] $own_chains]

@@ -20,10 +20,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-# 140.4 x 208.98 um: eight macros of 16.72 x 84 um in two rows of 84 um with
-# a 40 um band between them, sized for 46% utilization with the macros
-export DIE_AREA = 0 0 140.4 208.98
-export CORE_AREA = 0 0 140.4 208.98
+# 147.84 x 208.98 um: eight macros of 16.72 x 84 um in two rows of 84 um with
+# a 40 um band between them, sized for 46% utilization of the routed partition
+export DIE_AREA = 0 0 147.84 208.98
+export CORE_AREA = 0 0 147.84 208.98
 export MACRO_PLACEMENT_TCL = $(flow_root)/flow/scripts/bank_group_macros.tcl
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1.5

@@ -20,10 +20,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_6
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(partition)/tl1_bank_group_fast.lib
 
 # floorplan
-# An L of 600 x 375 um whose northeast 240 x 150 um is left to the texture
-# filter. The die is that polygon, so rows, cells and wires stay out of the notch.
-export DIE_AREA = 0 0 600 0 600 225 360 225 360 375 0 375
-export CORE_AREA = 0 0 600 0 600 225 360 225 360 375 0 375
+# An L of 629.6 x 393.5 um whose northeast 251.8 x 157.4 um is left to the
+# texture filter. The die is that polygon, so rows, cells and wires stay out
+# of the notch.
+export DIE_AREA = 0 0 629.6 0 629.6 236.1 377.8 236.1 377.8 393.5 0 393.5
+export CORE_AREA = 0 0 629.6 0 629.6 236.1 377.8 236.1 377.8 393.5 0 393.5
 export MACRO_PLACEMENT_TCL = $(flow_root)/flow/scripts/top_macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
