@@ -62,8 +62,9 @@ Partition interface
 -------------------
 
 ``tl1_bank_group`` has these ports. The hub drives every input from a
-register, and the partition registers every input except the mirror write
-port, which writes the mirror directly at the end of cycle 4.
+register (fill_wr_expected through one inverter), and the partition
+registers every input except the mirror write port, which writes the mirror
+directly at the end of cycle 4.
 
 =====================  =====  =====  ==================================================
 port                   dir    bits   use
@@ -80,6 +81,7 @@ fill_wr_entry          in     3      fill buffer entry
 fill_wr_bank           in     2      bank
 fill_wr_macro          in     1      macro of the bank
 fill_wr_row            in     8      row
+fill_wr_expected       in     1      a fill beat can arrive from the next cycle on
 fill_valid             in     1      a fill beat is on fill_data
 fill_data              in     128    this partition's slice of the beat
 lanes                  out    512    lane register
@@ -108,6 +110,14 @@ The fill buffer holds eight 128-bit entries. Each beat is registered at the
 partition's edge in the cycle fill_valid is high and written in order, from
 entry 0 after reset, in the next cycle. The hub keeps the matching read
 order.
+
+The beat register is clocked through its own gate, whose enable is
+fill_wr_expected registered in the partition. fill_valid cannot enable it,
+because a gate's enable is checked about 170 ps before the registers' mean
+clock edge and fill_valid has a 900 ps budget outside the partition. The
+beat register therefore also loads in cycles without a beat, which is
+harmless because an entry loads only from a beat that fill_valid marked.
+The fill buffer asserts that fill_valid is never high outside that window.
 
 Macro numbering in a partition: macro ``{bank, macro}`` is instance
 ``u_bank{bank}_m{macro}`` of ``tl1_data_sram``.
@@ -245,6 +255,13 @@ When the slot table takes the candidate, the beat leaves the buffer. When
 it is the last beat of its line, the entry completes in that cycle: its bit
 is set in ``wait_clear`` for one cycle and the entry is freed.
 
+The miss table drives fill_wr_expected to the partitions while any entry is
+in use (``mt_free_count`` below 16). An entry is in use from its
+allocation, which is at least two cycles before the miss handshake, to the
+write of its last beat, so the flag is set in the cycle before every beat
+arrives, and the partition's copy of it covers the beat's cycle. In idle
+the flag is low and the partitions' beat registers are not clocked.
+
 fill_credit is a registered pulse. Eight pulses, one per cycle, follow the
 tag clear after a core reset. Afterwards one pulse is sent in cycle g+3 for
 a beat written in grant cycle g, since the partition reads the buffer entry
@@ -324,9 +341,10 @@ Clock gating
 
 Every register group with a load enable is clocked through a
 ``tl1_clock_gate`` instance with that enable and ``scan_en`` as test enable:
-ingress queue entries, slot fields, mirror entries, fill buffer entries, miss
-table entries, lane registers, return registers, counters and the control
-registers. Free-running registers are pipeline valid bits and state.
+ingress queue entries, slot fields, mirror entries, fill buffer entries, the
+fill beat register, miss table entries, lane registers, return registers,
+counters and the control registers. Free-running registers are pipeline
+valid bits and state.
 
 Refinements of the plan
 -----------------------

@@ -188,6 +188,22 @@ bank become ready together. A run fails on any check, on a run longer than
 40,000 cycles, or when work waits and nothing is presented for 3,000 cycles.
 It prints its first 20 errors, or as many as ``+error_limit`` gives.
 
+Assertions in the design
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL carries assertions of its own, which fail a run like a check of the
+bench. Those that guard an optimization are given here with the bad input
+on which each was seen to fail.
+
+=========================  ======================================  ==========================================
+assertion                  holds that                              seen to fail
+=========================  ======================================  ==========================================
+fill buffer, beat window   ``fill_valid`` is high only in a cycle  with the miss table's ``fill_expected``
+                           in which the beat register is clocked   tied low (not committed), every run of
+                           (``fill_wr_expected`` was high in the   the top's bench failed on it at its first
+                           cycle before)                           fill beat
+=========================  ======================================  ==========================================
+
 Figures
 -------
 

@@ -19,6 +19,7 @@ module tl1_bank_group #(
   input  logic [1:0]     fill_wr_bank,
   input  logic           fill_wr_macro,
   input  logic [7:0]     fill_wr_row,
+  input  logic           fill_wr_expected,
   input  logic           fill_valid,
   input  logic [127:0]   fill_data,
 
@@ -108,13 +109,14 @@ module tl1_bank_group #(
   );
 
   tl1_fill_buffer u_fill_buffer (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .fill_valid (fill_valid),
-    .fill_data  (fill_data),
-    .rd_select  (fill_entry_q),
-    .rd_data    (fill_word)
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .fill_expected (fill_wr_expected),
+    .fill_valid    (fill_valid),
+    .fill_data     (fill_data),
+    .rd_select     (fill_entry_q),
+    .rd_data       (fill_word)
   );
 
   // texel requests of the granted slots (cycle 6), lane p*4+x

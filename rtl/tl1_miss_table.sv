@@ -41,6 +41,7 @@ module tl1_miss_table (
 
   // fill port
   input  logic           fill_valid,
+  output logic           fill_expected,
   output logic           fill_credit,
   input  logic           credit_init
 );
@@ -313,6 +314,12 @@ module tl1_miss_table (
   always_ff @(posedge miss_clk) begin
     miss_line_addr <= line_addr[send_ptr];
   end
+
+  // fill window for the partitions' beat registers
+  // A miss entry is in use at least two cycles before its first beat can
+  // arrive and until its last beat is written, so a beat arrives only while
+  // the flag was already set in the cycle before.
+  assign fill_expected = ~free_count[4];
 
   // credits
   logic [1:0] credit_delay;

@@ -312,6 +312,7 @@ module tl1_top #(
   logic [7:0] fc_row;
   logic [3:0] fc_miss_entry;
   logic       fc_take;
+  logic       fill_expected;
   logic       credit_reg;
 
   tl1_miss_table u_miss_table (
@@ -345,6 +346,7 @@ module tl1_top #(
     .miss_ready      (miss_ready),
     .miss_line_addr  (miss_line_addr),
     .fill_valid      (fill_valid),
+    .fill_expected   (fill_expected),
     .fill_credit     (credit_reg),
     .credit_init     (credit_init)
   );
@@ -420,6 +422,7 @@ module tl1_top #(
     .fill_wr_bank     (fill_wr_bank),
     .fill_wr_macro    (fill_wr_macro),
     .fill_wr_row      (fill_wr_row),
+    .fill_wr_expected (fill_expected),
     .fill_valid       (fill_valid),
     .fill_data        (fill_data[0 +: 128]),
     .lanes            (lanes[0 +: 512]),
@@ -441,6 +444,7 @@ module tl1_top #(
     .fill_wr_bank     (fill_wr_bank),
     .fill_wr_macro    (fill_wr_macro),
     .fill_wr_row      (fill_wr_row),
+    .fill_wr_expected (fill_expected),
     .fill_valid       (fill_valid),
     .fill_data        (fill_data[128 +: 128]),
     .lanes            (lanes[512 +: 512]),
@@ -462,6 +466,7 @@ module tl1_top #(
     .fill_wr_bank     (fill_wr_bank),
     .fill_wr_macro    (fill_wr_macro),
     .fill_wr_row      (fill_wr_row),
+    .fill_wr_expected (fill_expected),
     .fill_valid       (fill_valid),
     .fill_data        (fill_data[256 +: 128]),
     .lanes            (lanes[1024 +: 512]),
@@ -483,6 +488,7 @@ module tl1_top #(
     .fill_wr_bank     (fill_wr_bank),
     .fill_wr_macro    (fill_wr_macro),
     .fill_wr_row      (fill_wr_row),
+    .fill_wr_expected (fill_expected),
     .fill_valid       (fill_valid),
     .fill_data        (fill_data[384 +: 128]),
     .lanes            (lanes[1536 +: 512]),
