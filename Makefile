@@ -111,10 +111,13 @@ build/sram_libs/%.lib: $(lib_dir)/%.lib scripts/strip_power_groups.tcl
 
 # every level from its netlist to GDS, then sign-off, the partition first, and
 # the project's own checks on the signed-off layouts
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
+
 signoff: views eco-tl1_top $(sram_libs)
 	status=0; \
-	signoff run signoff/tl1_bank_group.toml -j 4 || status=1; \
-	signoff run signoff/tl1_top.toml -j 4 || status=1; \
+	signoff run signoff/tl1_bank_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/tl1_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -319,3 +319,98 @@ Findings from the specification
        counts for the power report come from the same activity.
      - The macro enable check of the project's own checks, on
        ``full_load``, ``quarter_load`` and ``idle``. Sign-off ``power``.
+
+Review of the outline and clock distribution
+--------------------------------------------
+
+The outline of RTL freeze and the clock distribution of the plan were
+reviewed in the same way, against the requirements and the plan alone,
+before the layouts were rebuilt. The reviewed text put ``clk`` on the
+notch's south edge at its inner corner and gave each partition a trunk of
+its own from the root.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR25
+     - ``clk`` on the notch's edge can be reached from outside only through
+       the texture filter, at least 157 um from its north edge, and stands
+       458 um from ``ctrl_clk``. A chip that matches the two at SS with a
+       250 ps route against delay cells sees 29 ps between them at FF,
+       against the 25 ps that the SDC allows.
+     - serious
+     - Both clocks enter side by side on the south edge at the foot of the
+       channel between ``u_bank_group1`` and ``u_bank_group2``, with the
+       miss, control and fill handshake pins. One trunk serves the top and
+       the partitions up to its first buffers.
+     - Pin placement of top run 19, sign-off ``clocks`` and ``crossings``
+       of top sign-off run 20. Integration notes, clocks.
+   * - DR26
+     - A partition whose trunk is short reaches its registers before the
+       top's mean, and the plan delayed only the nearer partitions after a
+       late one.
+     - moderate
+     - Every early partition is padded in front of its pin, and the top's
+       tree is delayed only where a partition is late even from the root.
+     - Clock tree step of top run 19, which reports every partition's
+       offset at SS and FF.
+   * - DR27
+     - Balance made at SS alone does not hold at FF, because buffers speed
+       up more than wires. Trimmed to 10 ps at SS, the partitions spread over
+       24 ps at FF.
+     - moderate
+     - Each partition hangs on the latest buffer of the top's own tree that
+       can still reach it, so the part of the paths that the levels do not
+       share is short, and padding stops where the worse corner would get
+       worse. Every partition must be within 20 ps at both corners.
+     - Clock tree step of top run 19, offsets at SS and FF.
+   * - DR28
+     - The partition's port budgets leave no room for the OCV derate on the
+       part of the tree that the levels do not share, nor for a partition
+       clocked 20 ps off the top's mean, so a path that meets both levels'
+       budgets can fail flat timing by about 56 ps.
+     - moderate
+     - The shared part of the tree is made as long as the taps allow, and
+       flat timing of both levels is checked on every layout.
+     - Own check ``check-flat-timing`` on the layouts of top run 19.
+   * - DR29
+     - ``ctrl_clk`` is matched to ``clk`` at SS only. Its tree is nearly all
+       gates, so at FF it can arrive up to 36 ps before ``clk``'s mean.
+     - minor
+     - None in the tree. The crossings between the two clocks carry 33 ps
+       of hold uncertainty, and hold is repaired at FF.
+     - Sign-off ``slack`` at FF of top sign-off run 20.
+   * - DR30
+     - The 10 ps target is finer than one BUFx4 stage (about 25 ps at SS).
+     - minor
+     - The target is 20 ps, and padding stops at the stage that brings the
+       worse corner closest.
+     - Clock tree step of top run 19.
+   * - DR31
+     - The top's 16 chains hold about 656 flops each in the core domain,
+       against 449 in a partition, so shift takes 46% longer than needed.
+     - minor
+     - None. The count of 16 chains at the top is the specification's, and
+       shift time is not a target.
+     - Own check ``check-scan-shift``.
+   * - DR32
+     - Several figures of the plan were those of the trial outline (notch
+       edges, pin densities, channels, margins, bump count, the place of
+       the partitions' clock pins).
+     - minor
+     - Corrected in the plan.
+     - The plan, sections RTL freeze and Clock distribution.
+   * - DR33
+     - 629.6 um is not a multiple of the 50 um bump pitch, so copies placed
+       side by side see the bumps at different offsets, while the IR map
+       assumes bumps at 25 + 50k um from the block's origin.
+     - minor
+     - The integration notes require each copy's origin to lie on the
+       bump grid, 25 um from the nearest bumps in x and y.
+     - Integration notes, supply.
