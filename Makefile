@@ -1,6 +1,7 @@
 include tools/*.mk
 include scripts/ci.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
 
 LEVELS := tl1_bank_group tl1_top
 
