@@ -71,9 +71,11 @@ check-macro-enables-bad:
 	@! python3 scripts/checks/macro_enables.py --table $(checks)/bad/macro_enables.tsv \
 	  --run full_load $(cases)/macro_enable_without_read.log $(cases)/macro_enable_without_read.vcd
 
-# clock gating of the synthesized netlists
+# clock gating of the signed-off netlists, or of the synthesized ones before them
+gated_netlist = $(firstword $(wildcard build/signoff/$(1)/layout/final.v) build/$(1)/synth.v)
+
 check-gated-flops:
-	@python3 scripts/checks/gated_flops.py --partition build/tl1_bank_group/synth.v --top build/tl1_top/synth.v
+	@python3 scripts/checks/gated_flops.py --partition $(call gated_netlist,tl1_bank_group) --top $(call gated_netlist,tl1_top)
 
 check-gated-flops-bad:
 	@! python3 scripts/checks/gated_flops.py --partition $(cases)/ungated_flops.v --top $(cases)/ungated_flops.v
@@ -142,7 +144,7 @@ check-flat-timing-bad:
 # static IR maps of both rails at 1.25 times full-load power
 check-ir-map:
 	@python3 scripts/checks/ir_map.py --top-dir build/signoff/tl1_top --partition-dir build/signoff/tl1_bank_group \
-	  --out $(checks)/ir
+	  --top-def build/signoff/tl1_top/layout/final.def --out $(checks)/ir
 
 check-ir-map-bad:
 	@! python3 scripts/checks/ir_map.py --top-dir $(cases)/ir_drop_high/top --partition-dir $(cases)/ir_drop_high/partition \

@@ -6,7 +6,9 @@ from netlist import NetlistError, is_clock_gate, is_flop, read_verilog
 
 
 def count(path):
-    cells = read_verilog(path)
+    # a routed netlist joins some nets to ports by assign
+    aliases = {}
+    cells = read_verilog(path, aliases=aliases)
     drivers = {}
     for cell in cells:
         for pin, net in cell.pins.items():
@@ -23,6 +25,7 @@ def count(path):
         net = cell.pins["CLK"]
         # clock buffers and inverters between a gate and its flops are followed
         for _ in range(64):
+            net = aliases.get(net, net)
             driver = drivers.get(net)
             if driver is None or is_clock_gate(driver.master):
                 break

@@ -19,8 +19,12 @@ class Cell:
         self.pins = pins
 
 
-def read_verilog(path, top=None):
-    """Instances of the top module of a flat netlist: [Cell]."""
+ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
+
+
+def read_verilog(path, top=None, aliases=None):
+    """Instances of the top module of a flat netlist: [Cell]. Where a dict is
+    given as aliases, each assign's left side is entered with its right side."""
     with open(path) as netlist:
         text = netlist.read()
     modules = re.findall(r"^module\s+(\w+)", text, re.M)
@@ -35,6 +39,9 @@ def read_verilog(path, top=None):
     body = text[start.end():end]
     header_end = body.find(";")
     body = body[header_end + 1:]
+    if aliases is not None:
+        aliases.update(ASSIGN.findall(body))
+        body = ASSIGN.sub("", body)
     if re.search(r"^\s*assign\b", body, re.M):
         raise NetlistError(f"{path}: assign statements are not read")
     cells = []

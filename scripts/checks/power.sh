@@ -58,5 +58,5 @@ POWER_LEFS="$TOP_LEFS" POWER_LIBS="$TYPICAL_LIBS $PARTITION_VIEW" POWER_DEF=$top
 describe() {
   echo "$1 $(basename "$2") with $(grep -h '^parasitics:' "$3" | sed 's/^parasitics: //; s|.*/||')"
 }
-python3 scripts/checks/power_ratios.py --dir "$out" --ratio idle 15 --ratio quarter_load 40 \
+python3 scripts/checks/power_ratios.py --dir "$out" --ratio idle 15 --ratio quarter_load 40 --table "$out/split.tsv" \
   --source "$(describe partition "$partition_def" "$out/partition.log"), $(describe top "$top_def" "$out/top.log")"
