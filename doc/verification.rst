@@ -263,8 +263,8 @@ target                   measures                                               
                          highest enable rate of each macro kind in
                          ``full_load``
 ``check-gated-flops``    flops whose clock comes from a clock gate, in each      at least 92% at every level
-                         synthesized netlist and in the block (four partitions
-                         and the top)
+                         signed-off netlist (the synthesized one before sign-
+                         off) and in the block (four partitions and the top)
 ``check-slvt``           SLVT cells among the standard cells of the last         at most 35% at every level
                          layout of each level (the synthesized netlist before
                          placement) and of the block
@@ -281,7 +281,8 @@ target                   measures                                               
                          in ``func`` and ``shift`` at the slow and fast
                          corners
 ``check-ir-map``         worst static drop of each rail at 1.25 times the        at most 3%, top and partition
-                         sign-off power, with a map of the top                   added
+                         sign-off power, with maps of each level and of the      added
+                         levels' drops added
 =======================  =====================================================  ================================
 
 Simulation runs

@@ -139,3 +139,32 @@ handoff-bad: handoff-views
 	@python3 scripts/handoff/wrapper.py --netlist $(handoff)/tl1_top.v --module tl1_top --out $(handoff)/tl1_top_wrapper.v
 	@! ( $(call compare_model,$(handoff)/tl1_top_slow.lib,fast,bad_slow_as_fast,liberty slow read as fast); exit $$status )
 	@echo "handoff-bad: the slow model failed against the fast corner, as it must"
+
+# Reports of the hand-off, their tables committed under doc/generated. Each
+# names the runs that made the layouts and the commit that they were built
+# from, so both must be given:
+#   make handoff-docs HANDOFF_RUN='top run 17, partition run 19' HANDOFF_COMMIT=bf468ff
+generated := doc/generated
+name_the_run = @test -n "$(HANDOFF_RUN)" -a -n "$(HANDOFF_COMMIT)" || \
+  { echo "name the layouts' runs and commit: make $@ HANDOFF_RUN='...' HANDOFF_COMMIT=..."; exit 1; }
+
+.PHONY: handoff-docs power-report ir-report integration-tables
+handoff-docs: power-report ir-report integration-tables
+
+# the checks' verdicts are printed, and a missed limit shows in the tables
+power-report:
+	$(name_the_run)
+	-@$(MAKE) --no-print-directory check-power
+	-@$(MAKE) --no-print-directory check-macro-enables
+	@mkdir -p $(generated)
+	python3 scripts/reports/power_report.py --split $(checks)/power/split.tsv --macros $(checks)/macro_enables.tsv \
+	  --partition-netlist $(call gated_netlist,tl1_bank_group) --top-netlist $(call gated_netlist,tl1_top) \
+	  --run "$(HANDOFF_RUN)" --commit $(HANDOFF_COMMIT) --out $(generated)/power_tables.rst
+
+ir-report:
+	$(name_the_run)
+	-@$(MAKE) --no-print-directory check-ir-map
+	@mkdir -p $(generated)
+	python3 scripts/reports/ir_report.py --ir $(checks)/ir --top-def build/signoff/tl1_top/layout/final.def \
+	  --partition-def build/signoff/tl1_bank_group/layout/final.def --run "$(HANDOFF_RUN)" --commit $(HANDOFF_COMMIT) \
+	  --pictures doc/ir --out $(generated)/ir_tables.rst
