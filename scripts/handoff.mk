@@ -125,6 +125,9 @@ handoff-check: handoff-views
 	    ( $(call read_back,$(handoff)/$$netlist,$$level,$$level) ) || status=1; \
 	  done; \
 	done; \
+	python3 scripts/handoff/check_abstract.py --tech $(lef_dir)/asap7_tech_1x_201209.lef --lef $(handoff)/tl1_top.lef \
+	  --def build/tl1_top/final.def > $(handoff)/logs/check_abstract.log 2>&1 || status=1; \
+	tail -n 1 $(handoff)/logs/check_abstract.log; \
 	python3 scripts/handoff/wrapper.py --netlist $(handoff)/tl1_top.v --module tl1_top --out $(handoff)/tl1_top_wrapper.v || status=1; \
 	( $(call read_back,$(handoff)/tl1_top_wrapper.v,tl1_top_wrapper,) ) || status=1; \
 	for corner in $(handoff_corners); do \
@@ -159,7 +162,8 @@ power-report:
 	@mkdir -p $(generated)
 	python3 scripts/reports/power_report.py --split $(checks)/power/split.tsv --macros $(checks)/macro_enables.tsv \
 	  --partition-netlist $(call gated_netlist,tl1_bank_group) --top-netlist $(call gated_netlist,tl1_top) \
-	  --run "$(HANDOFF_RUN)" --commit $(HANDOFF_COMMIT) --out $(generated)/power_tables.rst
+	  --run "$(HANDOFF_RUN)" --commit $(HANDOFF_COMMIT) --out $(generated)/power_tables.rst \
+	  --summary $(generated)/power_summary.rst
 
 ir-report:
 	$(name_the_run)
@@ -167,4 +171,13 @@ ir-report:
 	@mkdir -p $(generated)
 	python3 scripts/reports/ir_report.py --ir $(checks)/ir --top-def build/signoff/tl1_top/layout/final.def \
 	  --partition-def build/signoff/tl1_bank_group/layout/final.def --run "$(HANDOFF_RUN)" --commit $(HANDOFF_COMMIT) \
-	  --pictures doc/ir --out $(generated)/ir_tables.rst
+	  --pictures doc/ir --out $(generated)/ir_tables.rst --summary $(generated)/ir_summary.rst
+
+# figures of the hand-off views, the limits and the scan check for the integration notes
+integration-tables: handoff-views
+	$(name_the_run)
+	-@$(MAKE) --no-print-directory check-scan-shift
+	@mkdir -p $(generated)
+	python3 scripts/reports/integration_tables.py --handoff $(handoff) --limits signoff/tl1_top.limits.toml \
+	  --config signoff/tl1_top.toml --scan-log $(checks)/scan_top.log --run "$(HANDOFF_RUN)" \
+	  --commit $(HANDOFF_COMMIT) --out $(generated)/integration_tables.rst

@@ -106,7 +106,7 @@ set table [open $::env(HANDOFF_PINS) w]
 puts $table "pin\tdirection\tlayer\tedge\tx_um\ty_um"
 puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
 puts $lef "MACRO $name\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  FOREIGN $name 0 0 ;"
-puts $lef "  SIZE [um $width] BY [um $height] ;\n  SYMMETRY X Y ;"
+puts $lef "  SIZE [um $width] BY [um $height] ;"
 
 set channels {}
 set depth [expr {round(1.0 * $dbu)}]
@@ -165,25 +165,24 @@ foreach net_name {VDD VSS} use {POWER GROUND} {
 }
 
 # obstructions
-# Signal layers are closed over the whole L but for a channel in front of
-# each pin, one pitch wider than the pin on each side and 1 um deep, so that
-# a wire of the chip can reach the pin without meeting the blockage. The
-# supply layers are closed between the straps. Cut layers are closed over
-# the whole L, since no pin is reached by a via inside the outline.
+# Signal layers are closed over the whole L but for the pins themselves.
+# Wires of other nets run up to the edge next to the pins and right behind
+# their inner ends, so an opening any larger would hide them from the chip's
+# router. The supply layers are closed between the straps. Cut layers are
+# closed over the whole L, since no pin is reached by a via inside the outline.
 puts $lef "  OBS"
 foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
-  set layer [$tech findLayer $layer_name]
-  set margin [$layer getPitch]
+  # the L less its bands, and the square at the notch's inner corner that no band reaches
   set rects [list [list $depth $depth [expr {$notch_x - $depth}] [expr {$height - $depth}]] \
-    [list $depth $depth [expr {$width - $depth}] [expr {$notch_y - $depth}]]]
-  # bands along each edge, cut at the channels
+    [list $depth $depth [expr {$width - $depth}] [expr {$notch_y - $depth}]] \
+    [list [expr {$notch_x - $depth}] [expr {$notch_y - $depth}] $notch_x $notch_y]]
+
+  # bands along each edge, open at the pins
   foreach edge $edges {
     lassign $edge side axis at from to inside
     set low [expr {$inside > 0 ? $at : $at - $depth}]
-    set band [list [list $from $low $to [expr {$low + $depth}]]]
-    if {$axis eq "x"} {
-      set band [list [list $low $from [expr {$low + $depth}] $to]]
-    }
+    set high [expr {$low + $depth}]
+    set spans {}
     if {[dict exists $channels $layer_name]} {
       foreach entry [dict get $channels $layer_name] {
         lassign $entry pin_edge pin
@@ -192,13 +191,38 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
         }
         lassign $pin x0 y0 x1 y1
         if {$axis eq "x"} {
-          set band [subtract $band [list [lindex $band 0 0] [expr {$y0 - $margin}] [lindex $band 0 2] [expr {$y1 + $margin}]]]
+          lappend spans [list $y0 $y1 $x0 $x1]
         } else {
-          set band [subtract $band [list [expr {$x0 - $margin}] $low [expr {$x1 + $margin}] [expr {$low + $depth}]]]
+          lappend spans [list $x0 $x1 $y0 $y1]
         }
       }
     }
-    lappend rects {*}$band
+    set cursor $from
+    set pieces {}
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span along_low along_high across_low across_high
+      if {$along_low > $cursor} {
+        lappend pieces [list $cursor $along_low $low $high]
+      }
+      if {$across_low > $low} {
+        lappend pieces [list $along_low $along_high $low $across_low]
+      }
+      if {$across_high < $high} {
+        lappend pieces [list $along_low $along_high $across_high $high]
+      }
+      set cursor [expr {max($cursor, $along_high)}]
+    }
+    if {$cursor < $to} {
+      lappend pieces [list $cursor $to $low $high]
+    }
+    foreach piece $pieces {
+      lassign $piece along_low along_high across_low across_high
+      if {$axis eq "x"} {
+        lappend rects [list $across_low $along_low $across_high $along_high]
+      } else {
+        lappend rects [list $along_low $across_low $along_high $across_high]
+      }
+    }
   }
   puts $lef "    LAYER $layer_name ;"
   foreach rect $rects {
