@@ -42,6 +42,7 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--pictures", required=True, help="folder for the committed pictures")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--summary", help="the share table alone, for the integration notes")
     args = parser.parse_args()
 
     try:
@@ -87,11 +88,15 @@ def main():
                        f"{100 * top / total:.0f}% and {100 * partition / total:.0f}%",
                        "met" if total <= args.limit_pct else "missed"))
     text += "Share of the levels\n-------------------\n\n"
-    text += table(("rail", "top worst", "partition worst", "sum", "limit", "top and partition part", "result"),
-                  shares)
+    share_table = table(("rail", "top worst", "partition worst", "sum", "limit", "top and partition part", "result"),
+                        shares)
+    text += share_table
 
     with open(args.out, "w") as out:
         out.write(text)
+    if args.summary:
+        with open(args.summary, "w") as out:
+            out.write(generated("scripts/reports/ir_report.py", args.run, args.commit) + share_table)
     print(f"ir report: {args.out} and pictures in {args.pictures} written")
     return 0
 

@@ -38,6 +38,7 @@ def main():
     parser.add_argument("--run", required=True, help="the layouts and runs that the figures come from")
     parser.add_argument("--commit", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--summary", help="the block's power table alone, for the integration notes")
     args = parser.parse_args()
 
     try:
@@ -127,7 +128,8 @@ def main():
         standard = float(cells[workload, "block"]["cell_mw"])
         rows.append((workload, f"{standard:.2f}", f"{macro_mw[workload]:.2f}", f"{standard + macro_mw[workload]:.2f}"))
     text += section("Block power (estimate)")
-    text += table(("workload", "standard cells mW", "macros mW (estimate)", "block mW (estimate)"), rows) + "\n"
+    block_table = table(("workload", "standard cells mW", "macros mW (estimate)", "block mW (estimate)"), rows)
+    text += block_table + "\n"
 
     # clock gating of the netlists
     block = (args.copies * partition[0] + top[0], args.copies * partition[1] + top[1])
@@ -142,6 +144,9 @@ def main():
 
     with open(args.out, "w") as out:
         out.write(text)
+    if args.summary:
+        with open(args.summary, "w") as out:
+            out.write(generated("scripts/reports/power_report.py", args.run, args.commit) + block_table)
     print(f"power report: {args.out} written; {'; '.join(failures) if failures else 'every limit met'}")
     return 0
 

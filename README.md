@@ -14,7 +14,8 @@ control clock carries port enables, invalidate and counters.
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and
 registers in [doc/interface.rst](doc/interface.rst), the units in
 [doc/microarchitecture.rst](doc/microarchitecture.rst), the integration notes
-in [doc/integration.rst](doc/integration.rst), the protocol models in
+in [doc/integration.rst](doc/integration.rst), the power and IR reports in
+[doc/power.rst](doc/power.rst) and [doc/ir.rst](doc/ir.rst), the protocol models in
 [doc/protocol_models.rst](doc/protocol_models.rst), the verification plan in
 [doc/verification.rst](doc/verification.rst) and the review table in
 [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
@@ -99,5 +100,7 @@ command, which is the project's sign-off, OpenROAD-flow-scripts at
 | `make signoff` | every level from its netlist to GDS, the full sign-off of both levels, then the project's own checks |
 | `make own-checks`, `make own-checks-bad` | the project's own checks, and each of them on a bad input |
 | `make model` | the protocol models (outside CI) |
+| `make handoff`, `make handoff-bad` | the hand-off views in `build/handoff` from the final databases, read back and held against the routed top; and a model read at the wrong corner, which must fail |
+| `make handoff-docs HANDOFF_RUN=... HANDOFF_COMMIT=...` | the generated tables of the power, IR and integration documents, naming the layouts' runs and commit |
 
 CI runs `.ci/run`, which calls `make ci`.
