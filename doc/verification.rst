@@ -179,6 +179,10 @@ admission rules of the microarchitecture manual:
 * With both ways of a set held, one by a waiting quad and one by an
   outstanding miss, no miss is sent for another line of that set until the
   held fills are released.
+* A line whose tag write is delayed behind select reads of its tag bank,
+  and whose fill returns one cycle after the miss, misses exactly once,
+  although another port looks it up from its first beat on. Its last beat
+  must wait for the tag write (four lines, each held one or two cycles).
 
 The counters are compared with the model while no set has met more than two
 lines since the last reset or invalidate, because each distinct line then
@@ -202,7 +206,17 @@ fill buffer, beat window   ``fill_valid`` is high only in a cycle  with the miss
                            in which the beat register is clocked   tied low (not committed), every run of
                            (``fill_wr_expected`` was high in the   the top's bench failed on it at its first
                            cycle before)                           fill beat
+``last_beat_after_tag``    a miss entry completes only after its   with the last beat's hold removed from
+                           tag is written                          the miss table (not committed), the
+                                                                   last-beat hold case of ``+test=hazards``
+                                                                   failed on it, and every other run passed
 =========================  ======================================  ==========================================
+
+With the hold removed, the ports of the last-beat hold case showed no
+difference, and the line still missed once. In every cycle in which a last
+beat waited, the tag stage was asking for its select bubble, so no new
+lookup entered select between the early completion and the late tag write.
+The assertion is therefore the check of that rule.
 
 Figures
 -------
@@ -279,8 +293,8 @@ target                   measures                                               
                          highest enable rate of each macro kind in
                          ``full_load``
 ``check-gated-flops``    flops whose clock comes from a clock gate, in each      at least 92% at every level
-                         signed-off netlist (the synthesized one before sign-
-                         off) and in the block (four partitions and the top)
+                         synthesized netlist and in the block (four partitions
+                         and the top)
 ``check-slvt``           SLVT cells among the standard cells of the last         at most 35% at every level
                          layout of each level (the synthesized netlist before
                          placement) and of the block
@@ -297,8 +311,7 @@ target                   measures                                               
                          in ``func`` and ``shift`` at the slow and fast
                          corners
 ``check-ir-map``         worst static drop of each rail at 1.25 times the        at most 3%, top and partition
-                         sign-off power, with maps of each level and of the      added
-                         levels' drops added
+                         sign-off power, with a map of the top                   added
 =======================  =====================================================  ================================
 
 Simulation runs
