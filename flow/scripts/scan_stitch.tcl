@@ -225,7 +225,13 @@ foreach root $names {
       # would then drive from both the tie cell and the chain.
       $constant rename "scan_out_$index\_constant"
     }
-    add_buffer $block $buffer_master "scan_out_$index\_buffer" $link $out_net [[lindex $members end] getLocation]
+    # The chain's last flop may lie far from its port, so the port's buffer
+    # stands at the port and the wire to it is repaired like any other.
+    set box [lindex [[lindex [$out_port getBPins] 0] getBoxes] 0]
+    set core [$block getCoreArea]
+    set port_x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+    set port_y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * $dbu)}]
+    add_buffer $block $buffer_master "scan_out_$index\_buffer" $link $out_net [list $port_x $port_y]
     puts "scan chain $index: $root, [llength $members] flops"
   }
 }
