@@ -44,7 +44,7 @@ input_ns = [0.0, 0.660]
 [[timing.port]]
 name = ["fill_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.900]
+input_ns = [0.0, 0.850]
 
 [[timing.port]]
 name = ["scan_*"]
