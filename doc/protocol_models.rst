@@ -106,7 +106,9 @@ The limit of two quads requested or outstanding means that no port fills its
 ingress queue, so the queue's depth of three is not checked. At this size a
 tag write always finds a cycle without a select read before the last beat
 of its line is offered, so the rule that holds a last beat until its tag has
-been written is never exercised, and a variant without it passes.
+been written is never exercised, and a variant without it passes. A directed
+testbench case covers that rule instead, as *Protocol model counterexamples*
+gives.
 
 Properties
 ----------

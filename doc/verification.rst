@@ -179,6 +179,11 @@ admission rules of the microarchitecture manual:
 * With both ways of a set held, one by a waiting quad and one by an
   outstanding miss, no miss is sent for another line of that set until the
   held fills are released.
+* A line whose tag write is delayed behind select reads of its tag bank,
+  and whose fill returns one cycle after the miss, misses exactly once,
+  although another port looks it up from its first beat on. Its last beat
+  must wait for the tag write. A probe on the miss table in a simulation of
+  this case (not committed) saw the four last beats wait six cycles in all.
 
 The counters are compared with the model while no set has met more than two
 lines since the last reset or invalidate, because each distinct line then
@@ -202,7 +207,17 @@ fill buffer, beat window   ``fill_valid`` is high only in a cycle  with the miss
                            in which the beat register is clocked   tied low (not committed), every run of
                            (``fill_wr_expected`` was high in the   the top's bench failed on it at its first
                            cycle before)                           fill beat
+``last_beat_after_tag``    a miss entry completes only after its   with the last beat's hold removed from
+                           tag is written                          the miss table (not committed), the
+                                                                   last-beat hold case of ``+test=hazards``
+                                                                   failed on it, and every other run passed
 =========================  ======================================  ==========================================
+
+With the hold removed, the ports of the last-beat hold case showed no
+difference, and the line still missed once. In every cycle in which a last
+beat waited, the tag stage was asking for its select bubble, so no new
+lookup entered select between the early completion and the late tag write.
+The assertion is therefore the check of that rule.
 
 Figures
 -------

@@ -374,6 +374,8 @@ module tl1_miss_table (
       else $error("allocation %0d: line slot does not match its address", n);
   end
 
+  last_beat_after_tag: assert property (@(posedge clk) !checks_on || rst || !complete || !tag_pending[head])
+    else $error("miss entry %0d completed before its tag was written", head);
   credit_init_idle: assert property (@(posedge clk) !checks_on || rst || !credit_init || held_credits == '0)
     else $error("credit_init with credits outstanding");
 
