@@ -263,6 +263,58 @@ What is not checked
   access at a time. Partial write strobes are used only in ``+test=control``.
 * The scan ports, which are held at zero.
 
+Surviving mutants
+-----------------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic at each
+level (``signoff run ... --only mutants``). The survivors of the function
+runs on the RTL of the fill beat gate are listed below with their answer.
+Four of them change no output of ``tl1_top`` for any input sequence that
+the interface allows, for the reasons given, and are taken as equivalent.
+With the new case in the bench, the function runs of both levels catch 29 of
+30 and 19 of 20 in the partition and 28 of 30 and 20 of 20 at the top.
+
+=========  ============================================  =====================================================
+level      mutant                                        answer
+=========  ============================================  =====================================================
+partition  ``lane_load[0]`` stuck at 1 (all, 13)         Equivalent at the top's ports. The lanes of port p are
+                                                         read only by the return stage, in a cycle with
+                                                         ``arrive_valid[p]``. That signal and ``lane_load[p]``
+                                                         come from the same grant through the same number of
+                                                         registers, all reset by the core reset, so
+                                                         ``arrive_valid[p]`` is high only in the cycle after
+                                                         ``lane_load[p]``. Extra loads change the partition's
+                                                         ``lanes`` only in cycles that nothing reads.
+partition  ``wr_valid`` stuck at 1 in the slot mirror's  Equivalent at the top's ports. The slot table loads
+           ``entry_load`` (control, 110)                 ``mirror_wr_slot`` and ``mirror_wr_fields`` only in
+                                                         the cycles in which it sets ``mirror_wr_valid``, so
+                                                         every other cycle rewrites the last entry written with
+                                                         the value it already holds. Before the first write
+                                                         after power-on the rewritten entry belongs to a free
+                                                         slot, and a slot's entry is written when its pass
+                                                         enters, before any grant reads it.
+top        ``replay_multi`` stuck at 1 in                Equivalent. The mutated term is read only in a cycle
+           ``replay_planned && replay_multi`` (all, 25)  in which a single-round quad is accepted. Admission
+                                                         decides ``req_ready`` and ``replay_planned`` in one
+                                                         step, and a planned replay excludes an offer, so the
+                                                         two are never high together, and a quad is accepted
+                                                         only with ``req_ready``. The term is therefore always
+                                                         0.
+top        reset of ``enter_valid`` lost (all, 27)       Equivalent under the interface's shortest reset of four
+                                                         cycles. Compare is reset, so ``enter_valid`` falls at
+                                                         the second edge of the reset instead of the first. In
+                                                         that cycle its readers (admission, slot table, core
+                                                         control) are in reset themselves, and the slot fields
+                                                         and matrix entries that a load writes are written
+                                                         again when a pass next enters that slot.
+top        ``bank_used`` inverted for line 3 in tag      Killed by a new case in ``+test=hazards``: lines that
+           bank 2 (control, 110)                         a quad does not look up name the tag bank of the one
+                                                         that it does, while another port's miss waits to write
+                                                         its tag there. The mutant lets the tag write meet the
+                                                         select read, the read returns the written set's word,
+                                                         and the looked-up line misses a second time.
+=========  ============================================  =====================================================
+
 Protocol models
 ---------------
 
