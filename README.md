@@ -92,7 +92,7 @@ command, which is the project's sign-off, OpenROAD-flow-scripts at
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition through placement with its floorplan and equivalence checks, and the early sign-off of both levels; ends with `N passed, N failed` |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition through placement with its floorplan and equivalence checks, and the early sign-off of both levels; ends with `N passed, N failed`. The function checks run beside the layout steps, and each pair of sign-off runs goes side by side with `CI_JOBS` threads each (4) |
 | `make synth`, `make place`, `make route`, `make gds` | the flow stages of both levels |
 | `make eco` | the repair stage on each routed database, which gives the DEF and GDS that sign-off reads |
 | `make views` | the partition's abstract and timing views, from its repaired database |
