@@ -43,8 +43,8 @@ stated SRAM power and are estimates.
 | quads presented per cycle while slots drain | 4 | 4 | `a18c762`, run 18, `bench` |
 | conflict-free hit latency | at most 10 cycles | 10 | `a18c762`, run 18, `bench`, largest over all runs |
 | bench on the RTL and the routed netlists, both levels | every run passes | passed | runs 18 and 16, `bench` and `gatesim` |
-| line and branch coverage | 90% | partition 100%, 100%; top 99.70%, 99.15% | `efbe79a`, `make ci` on a clean clone |
-| mutants caught, all and control | 85% and 70% | partition 29 of 30, 19 of 20; top 28 of 30, 19 of 20 | `efbe79a`, `make ci` on a clean clone |
+| line and branch coverage | 90% | partition 100%, 100%; top 100%, 99.58% | `f83a985`, `make ci` on a clean clone |
+| mutants caught, all and control | 85% and 70% | partition 29 of 30, 19 of 20; top 28 of 30, 20 of 20 | `f83a985`, `make ci` on a clean clone |
 | setup and hold at SS, TT and FF, both modes, routed | no negative slack | partition +22.2 ps, +11.6 ps | `a18c762`, run 18, `slack` |
 | the same at the top, with the partition's views | no negative slack | setup +23.1 ps, hold +3.5 ps | `fd0c253`, run 18, `slack` |
 | the same flat across both levels | no negative slack | setup +2.5 ps, hold +8.0 ps | `fd0c253`, run 18, own check `check-flat-timing` |
@@ -54,8 +54,8 @@ stated SRAM power and are estimates.
 | static IR drop at 1.25 times full load, levels added | 3% per rail | VDD 1.37%, VSS 1.30% | `fd0c253`, run 18, own check `check-ir-map` |
 | DRC and LVS | no class of error beyond a stock block's | partition passed; top LVS passed (run 18), DRC 42 via spacing markers at the partitions' pins (open) | partition run 19, top run 18 |
 | router's DRC at the top | no marker | passed (6,415 markers in run 16, before the abstract's fix) | `fd0c253`, run 18, `routing` |
-| idle and quarter-load power against full load | 15% and 40% | 15.9% (open) and 37.5%, full load 24.2 mW | `fd0c253`, run 18, own check `check-power` |
-| flops behind clock gates | at least 92% | partition 92.7%, top 97.0%, block 94.8% | `7e7124d`, own check `check-gated-flops` on the synthesized netlists |
+| idle and quarter-load power against full load | 15% and 40% | 15.9% (open; the fill beat register is gated from `0fe0600`, whose layouts are not built yet) and 37.5%, full load 24.2 mW | `fd0c253`, run 18, own check `check-power` |
+| flops behind clock gates | at least 92% | partition 97.4%, top 97.0%, block 97.2% | `0fe0600`, own check `check-gated-flops` on the synthesized netlists |
 | SLVT share of cells | at most 35% | partition 0.3%, top 4.3%, block 2.2% | `fd0c253`, run 18, own check `check-slvt` |
 | partition utilization | 46% | 48.8% on the trial outline (open) | `a18c762`, run 18 |
 | channels between partitions | at most 12 um | 9.94 um | `fd0c253`, run 18, own check `check-utilization` |
@@ -100,4 +100,7 @@ command, which is the project's sign-off, OpenROAD-flow-scripts at
 | `make own-checks`, `make own-checks-bad` | the project's own checks, and each of them on a bad input |
 | `make model` | the protocol models (outside CI) |
 
-CI runs `.ci/run`, which calls `make ci`.
+CI runs `.ci/run`, which calls `make ci`. On a clean clone of `f83a985`,
+with `CI_JOBS=2` on a shared machine, it passed all six steps in 1,197 s,
+of which the function step, beside the others, took 1,195 s and the early
+step 542 s.
