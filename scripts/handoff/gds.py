@@ -77,8 +77,7 @@ def main():
     # are compared without their repeats as well
     merged = top.cell(args.partition_cell)
     for cell in partition.each_cell():
-        if cell.name != args.partition_cell:
-            drop_repeats(partition, cell)
+        drop_repeats(partition, cell)
     differing = []
     for index in [merged.cell_index()] + list(merged.called_cells()):
         cell = top.cell(index)
