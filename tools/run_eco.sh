@@ -41,6 +41,14 @@ export ECO_REPORTS=$reports
 export ECO_OUT=$results/7_eco
 "$PNR_EXE" -exit -no_init -threads "$(value NUM_CORES)" "$root/flow/scripts/eco.tcl" 2>&1 | tee "$logs/7_eco.log"
 
+# a level's own clock round on the repaired database, where it has one
+clock_eco=$root/flow/scripts/clock_eco_$level.tcl
+if [ -f "$clock_eco" ]; then
+  "$PNR_EXE" -exit -no_init -threads "$(value NUM_CORES)" "$clock_eco" > "$logs/7_eco_clock.log" 2>&1 || {
+    tail -n 20 "$logs/7_eco_clock.log"; exit 1; }
+  grep '^clock eco:' "$logs/7_eco_clock.log"
+fi
+
 export GDS_ALLOW_EMPTY="$(value GDS_ALLOW_EMPTY)"
 klayout -zz -rd design_name=$level -rd in_def=$results/7_eco.def \
   -rd in_files="$(value GDSOAS_FILES)" -rd seal_file="" -rd out_file=$results/7_eco.gds \
