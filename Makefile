@@ -90,7 +90,8 @@ publish = cp $(1) $(2).new && mv $(2).new $(2)
 eco: $(addprefix eco-,$(LEVELS))
 
 eco-%: gds-%
-	scripts/stage.sh build/$*/eco.stamp $(call results,$*)/6_final.odb $(call flow_inputs,$*) flow/scripts/eco.tcl -- \
+	scripts/stage.sh build/$*/eco.stamp $(call results,$*)/6_final.odb $(call flow_inputs,$*) flow/scripts/eco.tcl \
+	  $(wildcard flow/scripts/clock_eco_$*.tcl) -- \
 	  "$(call eco,$*) && $(call publish,$(call results,$*)/7_eco.def,build/$*/final.def) && \
 	  $(call publish,$(call results,$*)/7_eco.gds,build/$*/final.gds)"
 
