@@ -531,6 +531,10 @@ outline area                           629.6 x 393.5 - 251.84 x 157.4           
 
 The height under the notch leaves a strip of 23 um above the partitions,
 against 12 um on the trial outline. Both levels are built on this outline.
+The routed partition of sign-off run 21 holds 2,721 um² of cells and
+11,236 um² of macros in 30,896 um², a utilization of 45.5%, below the
+derivation because hold repair there needed 670 cells against about 2,100
+on the trial outline.
 The partitions stand at x = 4.224, 162.048, 319.872 and 477.696 um, 157.824
 um apart on the 0.192 um grid, which leaves channels of 9.98 um, and at
 y = 3.84 to 212.82 um, with margins of 4.224 um in the west and 4.064 um in

@@ -14,6 +14,9 @@ run                             stage reached     WNS        TNS        hold    
 `bank_group_07_route`_ 11       routed, repaired  +8.8 ps    0          +10.4 ps  214       0      14,291 um2   ae451f1
 `bank_group_07_route`_ 13       routed, repaired  +33.7 ps   0          -2.1 ps   not read  0      14,272 um2   ae451f1
 `bank_group_08_signoff`_ 19    signed off        +22.2 ps   0          +11.6 ps  329       0      14,210 um2   bf468ff
+`bank_group_09_outline`_ 20    routed, repaired  +16.3 ps   0          +11.1 ps  521       0      not read     fdc0991
+`bank_group_09_outline`_ 21    signed off        +18.3 ps   0          +10.9 ps  521       0      13,957 um2   fdc0991
+`bank_group_09_outline`_ 22    released          +18.3 ps   0          +10.9 ps  521       0      13,957 um2   fdc0991
 `top_01_place`_                 placement         -170.4 ps  -52.3 ns   +5.6 ps   not run   \-     125,656 um2  \-
 `top_02_place`_                 placement         -65.1 ps   -427 ps    +5.8 ps   3,022     \-     125,634 um2  \-
 `top_03_place`_                 placement         -76.0 ps   -615 ps    +5.9 ps   0         \-     125,604 um2  \-
@@ -29,6 +32,9 @@ run                             stage reached     WNS        TNS        hold    
 `top_09_signoff`_ 16            sign-off, failed  +10.9 ps   0          +3.6 ps   34        42     127,382 um2  bf468ff
 `top_09_signoff`_ 17            routed, repaired  +15.2 ps   0          +6.4 ps   32        4,104  not read     bf468ff
 `top_09_signoff`_ 18            sign-off, failed  +23.1 ps   0          +3.5 ps   32        42     not read     bf468ff
+`top_10_clock`_ 19              routed, repaired  +25.0 ps   0          +12.4 ps  1         4,104  not read     fdc0991
+`top_10_clock`_ 20              sign-off, failed  +27.5 ps   0          +11.6 ps  1         0      132,774 um2  fdc0991
+`top_10_clock`_ 21              routed, repaired  +25.0 ps   0          +12.4 ps  1         4,104  not read     fdc0991
 ==============================  ================  =========  =========  ========  ========  =====  ===========  =======
 
 Rows that share a record are numbered by run. For runs that reached the
@@ -58,4 +64,6 @@ until the first reset.
 .. _top_09_signoff: top_09_signoff.rst
 .. _top_06_place: top_06_place.rst
 .. _top_07_cts: top_07_cts.rst
+.. _bank_group_09_outline: bank_group_09_outline.rst
+.. _top_10_clock: top_10_clock.rst
 .. _top_08_route: top_08_route.rst

@@ -4,33 +4,33 @@ tl1_bank_group,bench_hit_quads_per_cycle,1
 tl1_bank_group,bench_peak_quads_per_cycle,4
 tl1_bank_group,bench_window_end_ns,4932.8
 tl1_bank_group,bench_window_start_ns,164.4
-tl1_bank_group,cell_area_um2,2974.58
-tl1_bank_group,core_area_um2,29340.8
-tl1_bank_group,die_area_um2,29340.8
+tl1_bank_group,cell_area_um2,2721.31
+tl1_bank_group,core_area_um2,30886.8
+tl1_bank_group,die_area_um2,30895.6
 tl1_bank_group,excepted_endpoints,0
 tl1_bank_group,exceptions,1
-tl1_bank_group,hold_slack_ns,0.011636
+tl1_bank_group,hold_slack_ns,0.010929
 tl1_bank_group,period_ns,1.111
-tl1_bank_group,power_mw,12.3955
-tl1_bank_group,setup_slack_ns,0.022195
-tl1_bank_group,synth_cells,13760
-tl1_bank_group,timed_endpoints,16776
-tl1_bank_group,wire_length_um,444621
+tl1_bank_group,power_mw,11.9823
+tl1_bank_group,setup_slack_ns,0.01825
+tl1_bank_group,synth_cells,13757
+tl1_bank_group,timed_endpoints,16784
+tl1_bank_group,wire_length_um,450652
 tl1_top,bench_hit_latency_cycles,10
 tl1_top,bench_hit_quads_per_cycle,1
 tl1_top,bench_peak_quads_per_cycle,4
 tl1_top,bench_window_end_ns,4932.8
 tl1_top,bench_window_start_ns,164.4
-tl1_top,cell_area_um2,9420.31
-tl1_top,core_area_um2,224854
-tl1_top,die_area_um2,225000
+tl1_top,cell_area_um2,8489.54
+tl1_top,core_area_um2,247673
+tl1_top,die_area_um2,247748
 tl1_top,excepted_endpoints,8
 tl1_top,exceptions,3
-tl1_top,hold_slack_ns,0.003461
+tl1_top,hold_slack_ns,0.011636
 tl1_top,max_delays_ns,1
 tl1_top,period_ns,1.111
-tl1_top,power_mw,11.3759
-tl1_top,setup_slack_ns,0.023084
-tl1_top,synth_cells,38507
-tl1_top,timed_endpoints,56605
-tl1_top,wire_length_um,768658
+tl1_top,power_mw,58.9555
+tl1_top,setup_slack_ns,0.027513
+tl1_top,synth_cells,38414
+tl1_top,timed_endpoints,56613
+tl1_top,wire_length_um,809812

@@ -9,7 +9,7 @@ is accepted, ten at most. Misses leave on a 32-bit request port and fills
 return on a 512-bit credit port. A 32-bit AXI4-Lite port on the half-rate
 control clock carries port enables, invalidate and counters.
 
-![top level after routing](runs/top_09_route.png)
+![top level after routing](runs/top_10_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and
 registers in [doc/interface.rst](doc/interface.rst), the units in
@@ -19,70 +19,83 @@ in [doc/integration.rst](doc/integration.rst), the power and IR reports in
 [doc/protocol_models.rst](doc/protocol_models.rst), the verification plan in
 [doc/verification.rst](doc/verification.rst) and the review table in
 [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
-[runs/](runs/README.rst). The RTL is frozen at commit `bf468ff`.
+[runs/](runs/README.rst). The RTL was frozen at commit `bf468ff`; two
+changes followed, each with its reason in its commit (the fill beat
+register's clock gate, `0fe0600`, and an assertion in the miss table,
+`fdc0991`).
 
-**The design is not signed off.** The partition is signed off
-(SIGNOFF PASS). Both levels reach GDS. The top's first full sign-off run
-(run 16) passed 26 checks and failed routing and DRC at the partitions'
-pins, levels and record. Its second (run 18), on the current abstract, passed
-27 checks, routing, LVS, IR, slack, clocks and mutants among them, and
-failed DRC on the same via spacing and levels. The open items stand in
+**Status.** The partition is signed off: SIGNOFF PASS in sign-off run 21,
+and in release run 22 (`signoff run --release`). The top's sign-off run 20
+passed 28 checks, DRC, LVS, levels, IR and slack among them, and failed
+`clocks` on the skew of its port registers: 28 of 9,867 are clocked up to
+56.7 ps after the mean at SS, where 55.6 ps is allowed. The top's repair
+stage now ends with a clock round that moves the cells behind those
+registers' leaves to LVT (commit `4bd0955`), and top sign-off run 22 judges
+that layout. Its verdict is not in yet. The open items stand in
 [signoff/pending](signoff/pending) and in the list under the table.
 
 ## Targets and measured results
 
-Partition figures come from sign-off runs 18 and 19 (layout of the flow at
-`a18c762`). Top figures come from sign-off run 18 (layout of the flow at `fd0c253`,
-with the partition abstract that joins each pin's own wire to the pin), and
-where named from run 16 (layout of the flow at `d89dd34`). The project's own checks ran on
-the layouts that the last column names. Power and IR figures rest on the
-stated SRAM power and are estimates.
+All figures come from one build of commit `d5624d8` from an empty build
+folder on a clean clone (`make signoff`): partition run 20 and top run 19.
+Sign-off judged them at commit `973b0ec`, which changes only the
+partition's sign-off budget for `fill_valid` (no input of the layouts):
+partition sign-off run 21 and its release run 22, and top sign-off run 20.
+The project's own checks ran on the same layouts at `973b0ec`. Power and IR
+figures rest on the stated SRAM power and are estimates. Coverage and
+mutant figures come from the clean-clone CI of `f83a985`, whose bench adds
+one directed case to that of the release.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| sustained hit rate | 1.0 quad per cycle | 1.000 | `a18c762`, partition sign-off run 18, `bench` |
-| quads presented per cycle while slots drain | 4 | 4 | `a18c762`, run 18, `bench` |
-| conflict-free hit latency | at most 10 cycles | 10 | `a18c762`, run 18, `bench`, largest over all runs |
-| bench on the RTL and the routed netlists, both levels | every run passes | passed | runs 18 and 16, `bench` and `gatesim` |
+| sustained hit rate | 1.0 quad per cycle | 1.000 | `973b0ec`, partition sign-off run 21, `bench` |
+| quads presented per cycle while slots drain | 4 | 4 | `973b0ec`, run 21, `bench` |
+| conflict-free hit latency | at most 10 cycles | 10 | `973b0ec`, run 21, `bench`, largest over all runs |
+| bench on the RTL and the routed netlists, both levels | every run passes | passed | `973b0ec`, runs 21 and 20, `bench` and `gatesim` |
 | line and branch coverage | 90% | partition 100%, 100%; top 100%, 99.58% | `f83a985`, `make ci` on a clean clone |
 | mutants caught, all and control | 85% and 70% | partition 29 of 30, 19 of 20; top 28 of 30, 20 of 20 | `f83a985`, `make ci` on a clean clone |
-| setup and hold at SS, TT and FF, both modes, routed | no negative slack | partition +22.2 ps, +11.6 ps | `a18c762`, run 18, `slack` |
-| the same at the top, with the partition's views | no negative slack | setup +23.1 ps, hold +3.5 ps | `fd0c253`, run 18, `slack` |
-| the same flat across both levels | no negative slack | setup +2.5 ps, hold +8.0 ps | `fd0c253`, run 18, own check `check-flat-timing` |
-| port register skew, clock slew | 55.6 ps, 60 ps | partition 16.1 ps, 26.3 ps | `a18c762`, run 18, `clocks` |
-| static IR drop of the partition at full load | 0.6% | VDD 0.26%, VSS 0.29% | `a18c762`, run 18, `ir` |
-| static IR drop of the top at full load | 1.8% | passed (VDD 0.87%, VSS 0.77% in run 16) | `fd0c253`, run 18, `ir` |
-| static IR drop at 1.25 times full load, levels added | 3% per rail | VDD 1.37%, VSS 1.30% | `fd0c253`, run 18, own check `check-ir-map` |
-| DRC and LVS | no class of error beyond a stock block's | partition passed; top LVS passed (run 18), DRC 42 via spacing markers at the partitions' pins (open) | partition run 19, top run 18 |
-| router's DRC at the top | no marker | passed (6,415 markers in run 16, before the abstract's fix) | `fd0c253`, run 18, `routing` |
-| idle and quarter-load power against full load | 15% and 40% | 15.9% (open; the fill beat register is gated from `0fe0600`, whose layouts are not built yet) and 37.5%, full load 24.2 mW | `fd0c253`, run 18, own check `check-power` |
-| flops behind clock gates | at least 92% | partition 97.4%, top 97.0%, block 97.2% | `0fe0600`, own check `check-gated-flops` on the synthesized netlists |
-| SLVT share of cells | at most 35% | partition 0.3%, top 4.3%, block 2.2% | `fd0c253`, run 18, own check `check-slvt` |
-| partition utilization | 46% | 48.8% on the trial outline (open) | `a18c762`, run 18 |
-| channels between partitions | at most 12 um | 9.94 um | `fd0c253`, run 18, own check `check-utilization` |
-| scan chains | 6 in each partition, 16 at the top | every scan flop on a chain, shift passes; partition 447 to 449 flops, top 63 to 658 | `fd0c253`, run 18, own check `check-scan-shift` |
-| control outputs after reset, four states | none unknown | none unknown | `7e7124d`, own check `check-four-state` on the RTL |
-| cells, partition | 48,000 locked (24,000 planned) | 13,760 synthesized, 19,323 routed | `a18c762`, run 18 |
-| cells, top's own logic | 32,000 locked (16,000 to 22,000 planned) | 38,507 synthesized, 70,746 routed | `d89dd34`, run 16, `size` and `placement` |
+| setup and hold at SS, TT and FF, both modes, routed | no negative slack | partition +18.3 ps, +10.9 ps | `973b0ec`, partition sign-off run 21, `slack` |
+| the same at the top, with the partition's views | no negative slack | setup +27.5 ps, hold +11.6 ps | `973b0ec`, top sign-off run 20, `slack` |
+| port register skew at the top | 55.6 ps | 56.7 ps at SS (failed; the clock round of `4bd0955` is for this) | `973b0ec`, top sign-off run 20, `clocks` |
+| the same flat across both levels | no negative slack | setup +14.4 ps (SS), hold +10.9 ps (FF) | `973b0ec`, runs 20 and 21, own check `check-flat-timing` |
+| partitions' registers against the top's mean clock arrival | within about 20 ps | +1.1 to +26.9 ps at SS, +2.8 to +15.3 ps at FF | `d5624d8`, top run 19, clock tree step |
+| port register skew, clock slew | 55.6 ps, 60 ps | partition 13.5 ps, 27.1 ps | `973b0ec`, run 21, `clocks` |
+| static IR drop of the partition at full load | 0.6% | 0.36% | `973b0ec`, run 21, `ir` |
+| static IR drop of the top at full load | 1.8% | 0.82%, with the partitions at their own runs' power | `973b0ec`, top sign-off run 20, `ir` |
+| static IR drop at 1.25 times full load, levels added | 3% per rail | VDD 1.30%, VSS 1.41% | `973b0ec`, runs 20 and 21, own check `check-ir-map` |
+| DRC and LVS | no class of error beyond a stock block's | passed at both levels (42 via spacing markers at the partitions' pins in the top's run 18, none now) | `973b0ec`, runs 21 and 20, `drc`, `lvs` |
+| router's DRC | no marker | passed at both levels | `973b0ec`, runs 21 and 20, `routing` |
+| idle and quarter-load power against full load | 15% and 40% | 12.5% and 35.2%, full load 23.11 mW (standard cells, TT) | `973b0ec`, runs 20 and 21, own check `check-power` |
+| flops behind clock gates | at least 92% | partition 97.4%, top 97.0%, block 97.2% | `973b0ec`, own check `check-gated-flops` on the signed-off netlists |
+| SLVT share of cells | at most 35% | partition 0.2%, top 7.9%, block 3.9% | `973b0ec`, own check `check-slvt` |
+| partition utilization | 46% | 45.5% | `973b0ec`, run 21, `placement`, and own check `check-utilization` |
+| outline | partition 30,800 to 30,900 um2, top 247,000 to 247,800 um2 | partition 147.84 x 208.98 um (30,896 um2), top 629.6 x 393.5 um (247,748 um2 bounding box) | `973b0ec`, runs 21 and 20, `goals` |
+| channels between partitions | at most 12 um | 9.98 um | `973b0ec`, own check `check-utilization` |
+| scan chains | 6 in each partition, 16 at the top | every scan flop on a chain, shift passes; partition 448 to 449 flops, top 63 to 658 | `973b0ec`, own check `check-scan-shift` |
+| control outputs after reset, four states | none unknown | none unknown | `973b0ec`, own check `check-four-state` on the RTL |
+| hold buffers | fewer than 5,000 at the top (aim) | top 7,482, partition 670 | `d5624d8`, runs 19 and 20, `scripts/hold_trace.py` and the repair logs |
+| cells, partition | 48,000 locked (24,000 planned) | 13,757 synthesized, 16,873 placed | `973b0ec`, run 21, `size` and `placement` |
+| cells, top's own logic | 32,000 locked (16,000 to 22,000 planned) | 38,414 synthesized, 62,506 placed | `973b0ec`, run 20, `size` and `placement` |
 
 Open items:
-- The levels check of run 18 finds no partition run on the partition's
-  GDS, although partition run 19 passed on a file with the same SHA-256.
-  The cause is not found yet.
-- DRC counts 42 via spacing markers (V4, V5) where the top's vias on the
-  partitions' edge pins meet the partition's own vias, which the abstract
-  does not show.
-- Flat setup has 2.5 ps left at SS on `fill_data` into `u_bank_group3`
-  (it missed by 7.9 ps on the layout of run 15). The far partition's clock
-  pin is reached about 174 ps after its target, and the path holds ten
-  hold buffers.
-- Idle power is 15.8% of full load. The fill beat registers of the
-  partitions are clocked in every cycle.
-- The partition is at 48.8% utilization on the trial outline. The outline
-  that 46% gives at RTL freeze is derived in the plan and not built yet.
-- One protocol counterexample rule (a last fill beat held until its tag is
-  written) is reached neither by the models nor by the bench
-  ([doc/protocol_models.rst](doc/protocol_models.rst)).
+- The top's port register skew (56.7 ps against 55.6 ps in sign-off run
+  20) waits for the verdict of top sign-off run 22 on the layout with the
+  clock round.
+- Two partitions' registers are clocked 27 ps after the top's mean at SS,
+  over the plan's 20 ps. Each was padded by one BUFx4 stage, which adds
+  about 58 ps at SS in front of a partition clock pin, and the padding
+  cannot predict its first step.
+- The top holds 7,482 hold buffers, against the aim of fewer than 5,000.
+  5,750 of them sit on the request inputs and the return outputs, whose
+  budgets count from the mean clock arrival with no minimum delay outside
+  (see the top's clock record).
+- Flat setup is +14.4 ps and the partition's own +18.3 ps, against the
+  aim of 22 ps (2% of the period). Both pass.
+- The mutant survivors (partition 1 of 30 and 1 of 20, top 2 of 30) have
+  written arguments in the verification plan that they are equivalent at
+  the ports, but no proof.
+- The top's `--release` run was not made in this revision: a release run
+  compares with the record, which top sign-off run 22 writes.
 
 ## Building and testing
 
