@@ -170,7 +170,11 @@ VDD and VSS are fed from bumps over the whole outline, 50 um apart and
 alternating in a checkerboard. Each bump lands on an M9 strap of its own
 net, and the M9 straps run vertically over M8 straps that run horizontally,
 each at a 50 um pitch. Every copy must be placed so that each of its bump
-sites lies on a bump of the same supply. The bump sites keep that pattern
+sites lies on a bump of the same supply. The sites stand at 25 um plus a
+multiple of 50 um from the copy's origin in x and y, and the IR figures
+assume exactly that. The width of 629.6 um is not a multiple of 50 um, so
+copies side by side stand apart by at least 20.4 um more than their width
+allows. The bump sites keep that pattern
 when a copy is moved by a multiple of 100 um, or by an odd multiple of
 50 um in both directions. The M8 and M9 straps are the ``VDD`` and ``VSS``
 pins of the LEF view.
@@ -183,9 +187,8 @@ measured from the bump sites. It is shared as 2.25% for the top and 0.75%
 for the partition (1.8% and 0.6% at full-load power), because the drops of
 the two levels add. The chip's own drop in front of the bumps is not part
 of this share and comes on top of it. The maps and the place of each worst
-drop are given in *Texture L1 cache static IR drop*, together with a limit
-of the present figures: the top's analysis in the named run gives the
-partitions no power, so its drop is low.
+drop are given in *Texture L1 cache static IR drop*. The top's analysis
+counts each partition at the power of the partition's own sign-off run.
 
 .. include:: generated/ir_summary.rst
 
@@ -269,12 +272,6 @@ Open items
 
 These are open on the layouts that the tables name:
 
-* The top's IR analysis gives the partitions no power, so the top's drop and
-  the sum in the IR table are low.
-* Sign-off's DRC of the top finds via spacing markers at the partitions'
-  pins, which the partition's abstract does not show.
-* The idle workload draws more than 15% of the full-load standard-cell
-  power, as the power tables show.
 * The read-back holds the abstract against the routed wires and via pads
   of the signal nets. Via pads are taken at the layer's least width, and
   the cells' and supply shapes are not compared, since the blockage covers
