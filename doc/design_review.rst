@@ -349,8 +349,8 @@ its own from the root.
        channel between ``u_bank_group1`` and ``u_bank_group2``, with the
        miss, control and fill handshake pins. One trunk serves the top and
        the partitions up to its first buffers.
-     - Pin placement of top run 19, sign-off ``clocks`` and ``crossings``
-       of top sign-off run 20. Integration notes, clocks.
+     - Pin placement of top run 19, sign-off ``crossings`` of top sign-off
+       runs 20 and 22 and ``clocks`` of run 22. Integration notes, clocks.
    * - DR26
      - A partition whose trunk is short reaches its registers before the
        top's mean, and the plan delayed only the nearer partitions after a
@@ -369,7 +369,10 @@ its own from the root.
        can still reach it, so the part of the paths that the levels do not
        share is short, and padding stops where the worse corner would get
        worse. Every partition must be within 20 ps at both corners.
-     - Clock tree step of top run 19, offsets at SS and FF.
+     - Clock tree step of top run 19, offsets at SS and FF: +1.1 to
+       +26.9 ps at SS and +2.8 to +15.3 ps at FF. Two partitions stay
+       27 ps late at SS, because the first padding stage cannot be
+       predicted (open).
    * - DR28
      - The partition's port budgets leave no room for the OCV derate on the
        part of the tree that the levels do not share, nor for a partition
@@ -378,7 +381,8 @@ its own from the root.
      - moderate
      - The shared part of the tree is made as long as the taps allow, and
        flat timing of both levels is checked on every layout.
-     - Own check ``check-flat-timing`` on the layouts of top run 19.
+     - Own check ``check-flat-timing`` on the layouts of top runs 19 and 21
+       (setup +14.4 and +13.5 ps at SS, hold +10.9 ps at FF).
    * - DR29
      - ``ctrl_clk`` is matched to ``clk`` at SS only. Its tree is nearly all
        gates, so at FF it can arrive up to 36 ps before ``clk``'s mean.
