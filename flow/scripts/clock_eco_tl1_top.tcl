@@ -24,10 +24,12 @@ proc arrival {pin} {
   error "clock eco: no arrival at [get_full_name $pin]"
 }
 
-# Registers that the tree clocks more than 45 ps after the mean at SS, which
-# leaves 10 ps to the 5% that a port register may lie from the mean, get the
+# Registers that the tree clocks more than 35 ps after the mean at SS get the
 # cells between their leaf and their clock pin in LVT. The flavours share
-# their layout, so the wires stay as routed.
+# their layout, so the wires stay as routed. A port register may lie 5% of
+# the period (55.6 ps) from the mean. The flow's extraction puts the late
+# registers up to 14 ps closer to the mean than sign-off's does, so the
+# round starts 20 ps short of the limit.
 set mean [mean_clock_arrival clk slow]
 set late {}
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
@@ -36,11 +38,11 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     continue
   }
   set arrival [arrival $pin]
-  if {$arrival - $mean > 45.0} {
+  if {$arrival - $mean > 35.0} {
     lappend late [list $inst $pin $arrival]
   }
 }
-puts [format "clock eco: mean %.1f ps at SS, %d registers more than 45 ps later" $mean [llength $late]]
+puts [format "clock eco: mean %.1f ps at SS, %d registers more than 35 ps later" $mean [llength $late]]
 
 set swapped {}
 foreach entry $late {
