@@ -145,3 +145,34 @@ their layout, so no wire moves. On run 19's database::
 The round's arrivals come from the flow's extraction, whose mean lies
 18 ps below sign-off's. Run 21 is run 19 with this round, built at
 ``4bd0955`` from run 19's routed database, and top sign-off run 22 judges it.
+
+Sign-off run 22
+---------------
+
+Top sign-off run 22 judged run 21 at commit ``4bd0955``, whose bench also
+holds the directed case that kills the ``bank_used`` mutant. Every check
+that ended passed but one::
+
+    PASS  slack        36 of 36 items passed, 497 s
+    PASS  mutants      2 of 2 items passed, 1241 s
+    PASS  ir           2 of 2 items passed, 1988 s
+    FAIL  clocks       15 of 16 items passed, 4086 s
+            fail port_skew/func/SS/clk: 0.056115 ns (at most 0.05555), u_core_ctrl.increment[2][1]$_DFF_P_/CLK at 0.6048, mean 0.5487; 1 of 9867 port registers over
+
+The round had left this register alone, because the flow's extraction put
+it 42.1 ps after the mean, 14 ps closer than sign-off's. The run was
+stopped during DRC, once the verdict was known. The round now starts at
+35 ps after the mean. Run 23 is run 19 with that round, built at
+``2e0b732``::
+
+    clock eco: mean 530.6 ps at SS, 137 registers more than 35 ps later
+    clock eco: 21 clock cells swapped to LVT
+    clock eco: mean 530.2 ps at SS, latest of those registers 33.2 ps after it
+    clock eco: setup 25.0 ps (slow), hold 12.4 ps (fast)
+
+Top sign-off run 24 judges run 23.
+
+The project's own checks passed on run 21's layout (flat setup +13.5 ps at
+SS, hold +10.9 ps at FF, idle 12.4% and quarter load 35.1% of full load,
+IR 1.30% and 1.41% at 1.25 times, levels added) once the scan shift
+harness had a model of the LVT clock gate that the round brings in.

@@ -25,12 +25,14 @@ register's clock gate, `0fe0600`, and an assertion in the miss table,
 `fdc0991`).
 
 **Status.** The partition is signed off: SIGNOFF PASS in sign-off run 21,
-and in release run 22 (`signoff run --release`). The top's sign-off run 20
-passed 28 checks, DRC, LVS, levels, IR and slack among them, and failed
-`clocks` on the skew of its port registers: 28 of 9,867 are clocked up to
-56.7 ps after the mean at SS, where 55.6 ps is allowed. The top's repair
-stage now ends with a clock round that moves the cells behind those
-registers' leaves to LVT (commit `4bd0955`), and top sign-off run 22 judges
+and in release run 22 (`signoff run --release`). The top is not signed off
+yet. Its sign-off run 20 passed 28 checks, DRC, LVS, levels, IR and slack
+among them, and failed `clocks` on the skew of its port registers: 28 of
+9,867 were clocked up to 56.7 ps after the mean at SS, where 55.6 ps is
+allowed. The top's repair stage now ends with a clock round that moves the
+cells behind late registers' leaves to LVT. On its first layout (sign-off
+run 22) one register stayed 56.1 ps after the mean. The round now starts
+20 ps short of the limit (commit `2e0b732`), and top sign-off run 24 judges
 that layout. Its verdict is not in yet. The open items stand in
 [signoff/pending](signoff/pending) and in the list under the table.
 
@@ -56,7 +58,7 @@ one directed case to that of the release.
 | mutants caught, all and control | 85% and 70% | partition 29 of 30, 19 of 20; top 28 of 30, 20 of 20 | `f83a985`, `make ci` on a clean clone |
 | setup and hold at SS, TT and FF, both modes, routed | no negative slack | partition +18.3 ps, +10.9 ps | `973b0ec`, partition sign-off run 21, `slack` |
 | the same at the top, with the partition's views | no negative slack | setup +27.5 ps, hold +11.6 ps | `973b0ec`, top sign-off run 20, `slack` |
-| port register skew at the top | 55.6 ps | 56.7 ps at SS (failed; the clock round of `4bd0955` is for this) | `973b0ec`, top sign-off run 20, `clocks` |
+| port register skew at the top | 55.6 ps | 56.7 ps at SS in run 20, 56.1 ps in run 22 (failed; run 24 judges the wider clock round of `2e0b732`) | `973b0ec` and `4bd0955`, top sign-off runs 20 and 22, `clocks` |
 | the same flat across both levels | no negative slack | setup +14.4 ps (SS), hold +10.9 ps (FF) | `973b0ec`, runs 20 and 21, own check `check-flat-timing` |
 | partitions' registers against the top's mean clock arrival | within about 20 ps | +1.1 to +26.9 ps at SS, +2.8 to +15.3 ps at FF | `d5624d8`, top run 19, clock tree step |
 | port register skew, clock slew | 55.6 ps, 60 ps | partition 13.5 ps, 27.1 ps | `973b0ec`, run 21, `clocks` |
@@ -78,9 +80,9 @@ one directed case to that of the release.
 | cells, top's own logic | 32,000 locked (16,000 to 22,000 planned) | 38,414 synthesized, 62,506 placed | `973b0ec`, run 20, `size` and `placement` |
 
 Open items:
-- The top's port register skew (56.7 ps against 55.6 ps in sign-off run
-  20) waits for the verdict of top sign-off run 22 on the layout with the
-  clock round.
+- The top's port register skew (56.1 ps against 55.6 ps in sign-off run
+  22, on one register) waits for the verdict of top sign-off run 24 on the
+  layout with the wider clock round.
 - Two partitions' registers are clocked 27 ps after the top's mean at SS,
   over the plan's 20 ps. Each was padded by one BUFx4 stage, which adds
   about 58 ps at SS in front of a partition clock pin, and the padding
@@ -94,8 +96,9 @@ Open items:
 - The mutant survivors (partition 1 of 30 and 1 of 20, top 2 of 30) have
   written arguments in the verification plan that they are equivalent at
   the ports, but no proof.
-- The top's `--release` run was not made in this revision: a release run
-  compares with the record, which top sign-off run 22 writes.
+- The top's `--release` run was not made: a release run compares with the
+  record of an earlier full run, and no full run of the top has passed yet.
+  Release 1.0 is therefore not declared.
 
 ## Building and testing
 
