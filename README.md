@@ -113,13 +113,13 @@ command, which is the project's sign-off, OpenROAD-flow-scripts at
 | `make synth`, `make place`, `make route`, `make gds` | the flow stages of both levels |
 | `make eco` | the repair stage on each routed database, which gives the DEF and GDS that sign-off reads |
 | `make views` | the partition's abstract and timing views, from its repaired database |
-| `make signoff` | every level from its netlist to GDS, the full sign-off of both levels, then the project's own checks |
+| `make signoff` | every level from its netlist to GDS, the full sign-off of both levels, then the project's own checks; `SIGNOFF_JOBS` sets the sign-off's threads (4) and `SIGNOFF_FLAGS` adds options such as `--record` |
 | `make own-checks`, `make own-checks-bad` | the project's own checks, and each of them on a bad input |
 | `make model` | the protocol models (outside CI) |
 | `make handoff`, `make handoff-bad` | the hand-off views in `build/handoff` from the final databases, read back and held against the routed top; and a model read at the wrong corner, which must fail |
 | `make handoff-docs HANDOFF_RUN=... HANDOFF_COMMIT=...` | the generated tables of the power, IR and integration documents, naming the layouts' runs and commit |
 
-CI runs `.ci/run`, which calls `make ci`. On a clean clone of `f83a985`,
-with `CI_JOBS=2` on a shared machine, it passed all six steps in 1,197 s,
-of which the function step, beside the others, took 1,195 s and the early
-step 542 s.
+CI runs `.ci/run`, which calls `make ci`. On a clean clone of `c09652c`
+with an empty HOME, on a machine that was running a full sign-off of the
+top at the same time, it passed all six steps in 857 s, of which the
+function step, beside the others, took 855 s and the early step 518 s.
