@@ -350,7 +350,7 @@ its own from the root.
        miss, control and fill handshake pins. One trunk serves the top and
        the partitions up to its first buffers.
      - Pin placement of top run 19, sign-off ``crossings`` of top sign-off
-       runs 20 and 22 and ``clocks`` of run 22. Integration notes, clocks.
+       runs 20, 22 and 24 and ``clocks`` of run 24. Integration notes, clocks.
    * - DR26
      - A partition whose trunk is short reaches its registers before the
        top's mean, and the plan delayed only the nearer partitions after a
@@ -389,7 +389,7 @@ its own from the root.
      - minor
      - None in the tree. The crossings between the two clocks carry 33 ps
        of hold uncertainty, and hold is repaired at FF.
-     - Sign-off ``slack`` at FF of top sign-off run 20.
+     - Sign-off ``slack`` at FF of top sign-off runs 20 and 24.
    * - DR30
      - The 10 ps target is finer than one BUFx4 stage (about 25 ps at SS).
      - minor

@@ -29,8 +29,8 @@ tl1_top,exceptions,3
 tl1_top,hold_slack_ns,0.011636
 tl1_top,max_delays_ns,1
 tl1_top,period_ns,1.111
-tl1_top,power_mw,58.9555
-tl1_top,setup_slack_ns,0.027513
+tl1_top,power_mw,58.9587
+tl1_top,setup_slack_ns,0.026583
 tl1_top,synth_cells,38414
 tl1_top,timed_endpoints,56613
 tl1_top,wire_length_um,809812

@@ -176,3 +176,31 @@ The project's own checks passed on run 21's layout (flat setup +13.5 ps at
 SS, hold +10.9 ps at FF, idle 12.4% and quarter load 35.1% of full load,
 IR 1.30% and 1.41% at 1.25 times, levels added) once the scan shift
 harness had a model of the LVT clock gate that the round brings in.
+
+Sign-off run 24
+---------------
+
+Top sign-off run 24 judged run 23 at commit ``2e0b732``, with partition
+sign-off run 21 as its block::
+
+    PASS  slack        36 of 36 items passed, 690 s
+    PASS  clocks       16 of 16 items passed, 4268 s
+    PASS  drc          3 of 3 items passed, 4946 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS tl1_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================================  ===================  =====================
+figure                                            sign-off run 20      sign-off run 24
+================================================  ===================  =====================
+setup, hold (partition views)                     +27.5 ps, +11.6 ps   +26.6 ps, +11.6 ps
+setup, hold flat across both levels (own check)   +14.4 ps, +10.9 ps   +14.5 ps, +10.9 ps
+clock latency, skew (sign-off's)                  588 ps, 76.7 ps      588 ps, 66.9 ps
+port register skew at SS                          56.7 ps              47.3 ps
+mutants caught, all and control                   28 of 30, 19 of 20   28 of 30, 20 of 20
+================================================  ===================  =====================
+
+The project's own checks all passed on run 23's layout at ``2e0b732``.
+Run 23 was built in a clean clone of ``2e0b732`` from the databases of
+runs 19 and 20, which that commit's flow gives unchanged up to the top's
+repair stage, so only that stage ran again.

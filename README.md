@@ -24,65 +24,59 @@ changes followed, each with its reason in its commit (the fill beat
 register's clock gate, `0fe0600`, and an assertion in the miss table,
 `fdc0991`).
 
-**Status.** The partition is signed off: SIGNOFF PASS in sign-off run 21,
-and in release run 22 (`signoff run --release`). The top is not signed off
-yet. Its sign-off run 20 passed 28 checks, DRC, LVS, levels, IR and slack
-among them, and failed `clocks` on the skew of its port registers: 28 of
-9,867 were clocked up to 56.7 ps after the mean at SS, where 55.6 ps is
-allowed. The top's repair stage now ends with a clock round that moves the
-cells behind late registers' leaves to LVT. On its first layout (sign-off
-run 22) one register stayed 56.1 ps after the mean. The round now starts
-20 ps short of the limit (commit `2e0b732`), and top sign-off run 24 judges
-that layout. Its verdict is not in yet. The open items stand in
-[signoff/pending](signoff/pending) and in the list under the table.
+**Status.** Both levels are signed off on the outline of RTL freeze:
+SIGNOFF PASS in partition sign-off run 21 (and in its release run 22,
+`signoff run --release`) and in top sign-off run 24, and every one of the
+project's own checks passes on the same layouts. The top's layout is that
+of commit `2e0b732`, the partition's that of `d5624d8`, whose flow gives
+the same partition. The top's release run had not ended when this
+revision was written, so release 1.0 is not declared. The open items are
+listed under the table, and [signoff/pending](signoff/pending) is empty.
 
 ## Targets and measured results
 
-All figures come from one build of commit `d5624d8` from an empty build
-folder on a clean clone (`make signoff`): partition run 20 and top run 19.
-Sign-off judged them at commit `973b0ec`, which changes only the
-partition's sign-off budget for `fill_valid` (no input of the layouts):
-partition sign-off run 21 and its release run 22, and top sign-off run 20.
-The project's own checks ran on the same layouts at `973b0ec`. Power and IR
-figures rest on the stated SRAM power and are estimates. Coverage and
-mutant figures come from the clean-clone CI of `f83a985`, whose bench adds
-one directed case to that of the release.
+The partition is partition run 20, built from an empty build folder on a
+clean clone of `d5624d8` (`make signoff`), and sign-off runs 21 and 22
+judged it at `973b0ec`, which changes only the partition's sign-off budget
+for `fill_valid`. The top is top run 23: top run 19 of the same build with
+the clock round of `2e0b732` at the end of its repair stage, which a clean
+clone of `2e0b732` ran again from run 19's databases. Top sign-off run 24
+judged it at `2e0b732`, and the project's own checks ran on both layouts
+there. Power and IR figures rest on the stated SRAM power and are
+estimates. Coverage and mutant figures of the top come from sign-off run 24.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
 | sustained hit rate | 1.0 quad per cycle | 1.000 | `973b0ec`, partition sign-off run 21, `bench` |
 | quads presented per cycle while slots drain | 4 | 4 | `973b0ec`, run 21, `bench` |
 | conflict-free hit latency | at most 10 cycles | 10 | `973b0ec`, run 21, `bench`, largest over all runs |
-| bench on the RTL and the routed netlists, both levels | every run passes | passed | `973b0ec`, runs 21 and 20, `bench` and `gatesim` |
-| line and branch coverage | 90% | partition 100%, 100%; top 100%, 99.58% | `f83a985`, `make ci` on a clean clone |
-| mutants caught, all and control | 85% and 70% | partition 29 of 30, 19 of 20; top 28 of 30, 20 of 20 | `f83a985`, `make ci` on a clean clone |
+| bench on the RTL and the routed netlists, both levels | every run passes | passed | partition run 21, top run 24, `bench` and `gatesim` |
+| line and branch coverage | 90% | partition 100%, 100%; top 100%, 99.58% | partition run 21, top run 24, `coverage` |
+| mutants caught, all and control | 85% and 70% | partition 29 of 30, 19 of 20; top 28 of 30, 20 of 20 | partition run 21, top run 24, `mutants` |
 | setup and hold at SS, TT and FF, both modes, routed | no negative slack | partition +18.3 ps, +10.9 ps | `973b0ec`, partition sign-off run 21, `slack` |
-| the same at the top, with the partition's views | no negative slack | setup +27.5 ps, hold +11.6 ps | `973b0ec`, top sign-off run 20, `slack` |
-| port register skew at the top | 55.6 ps | 56.7 ps at SS in run 20, 56.1 ps in run 22 (failed; run 24 judges the wider clock round of `2e0b732`) | `973b0ec` and `4bd0955`, top sign-off runs 20 and 22, `clocks` |
-| the same flat across both levels | no negative slack | setup +14.4 ps (SS), hold +10.9 ps (FF) | `973b0ec`, runs 20 and 21, own check `check-flat-timing` |
+| the same at the top, with the partition's views | no negative slack | setup +26.6 ps, hold +11.6 ps | `2e0b732`, top sign-off run 24, `slack` |
+| port register skew at the top, clock slew | 55.6 ps, 60 ps | 47.3 ps, 27.4 ps (56.7 ps in run 20, before the clock round) | `2e0b732`, top sign-off run 24, `clocks` |
+| the same flat across both levels | no negative slack | setup +14.5 ps (SS), hold +10.9 ps (FF) | `2e0b732`, runs 23 and 20, own check `check-flat-timing` |
 | partitions' registers against the top's mean clock arrival | within about 20 ps | +1.1 to +26.9 ps at SS, +2.8 to +15.3 ps at FF | `d5624d8`, top run 19, clock tree step |
 | port register skew, clock slew | 55.6 ps, 60 ps | partition 13.5 ps, 27.1 ps | `973b0ec`, run 21, `clocks` |
 | static IR drop of the partition at full load | 0.6% | 0.36% | `973b0ec`, run 21, `ir` |
-| static IR drop of the top at full load | 1.8% | 0.82%, with the partitions at their own runs' power | `973b0ec`, top sign-off run 20, `ir` |
-| static IR drop at 1.25 times full load, levels added | 3% per rail | VDD 1.30%, VSS 1.41% | `973b0ec`, runs 20 and 21, own check `check-ir-map` |
-| DRC and LVS | no class of error beyond a stock block's | passed at both levels (42 via spacing markers at the partitions' pins in the top's run 18, none now) | `973b0ec`, runs 21 and 20, `drc`, `lvs` |
-| router's DRC | no marker | passed at both levels | `973b0ec`, runs 21 and 20, `routing` |
-| idle and quarter-load power against full load | 15% and 40% | 12.5% and 35.2%, full load 23.11 mW (standard cells, TT) | `973b0ec`, runs 20 and 21, own check `check-power` |
-| flops behind clock gates | at least 92% | partition 97.4%, top 97.0%, block 97.2% | `973b0ec`, own check `check-gated-flops` on the signed-off netlists |
-| SLVT share of cells | at most 35% | partition 0.2%, top 7.9%, block 3.9% | `973b0ec`, own check `check-slvt` |
+| static IR drop of the top at full load | 1.8% | 0.82%, with the partitions at their own runs' power | `2e0b732`, top sign-off run 24, `ir` |
+| static IR drop at 1.25 times full load, levels added | 3% per rail | VDD 1.30%, VSS 1.41% | `2e0b732`, runs 24 and 21, own check `check-ir-map` |
+| DRC and LVS | no class of error beyond a stock block's | passed at both levels (42 via spacing markers at the partitions' pins in the top's run 18, none now) | partition run 21, top run 24, `drc`, `lvs` |
+| router's DRC | no marker | passed at both levels | partition run 21, top run 24, `routing` |
+| idle and quarter-load power against full load | 15% and 40% | 12.5% and 35.1%, full load 23.12 mW (standard cells, TT) | `2e0b732`, runs 23 and 20, own check `check-power` |
+| flops behind clock gates | at least 92% | partition 97.4%, top 97.0%, block 97.2% | `2e0b732`, own check `check-gated-flops` on the signed-off netlists |
+| SLVT share of cells | at most 35% | partition 0.2%, top 7.9%, block 3.9% | `2e0b732`, own check `check-slvt` |
 | partition utilization | 46% | 45.5% | `973b0ec`, run 21, `placement`, and own check `check-utilization` |
-| outline | partition 30,800 to 30,900 um2, top 247,000 to 247,800 um2 | partition 147.84 x 208.98 um (30,896 um2), top 629.6 x 393.5 um (247,748 um2 bounding box) | `973b0ec`, runs 21 and 20, `goals` |
-| channels between partitions | at most 12 um | 9.98 um | `973b0ec`, own check `check-utilization` |
-| scan chains | 6 in each partition, 16 at the top | every scan flop on a chain, shift passes; partition 448 to 449 flops, top 63 to 658 | `973b0ec`, own check `check-scan-shift` |
-| control outputs after reset, four states | none unknown | none unknown | `973b0ec`, own check `check-four-state` on the RTL |
+| outline | partition 30,800 to 30,900 um2, top 247,000 to 247,800 um2 | partition 147.84 x 208.98 um (30,896 um2), top 629.6 x 393.5 um (247,748 um2 bounding box) | partition run 21, top run 24, `goals` |
+| channels between partitions | at most 12 um | 9.98 um | `2e0b732`, own check `check-utilization` |
+| scan chains | 6 in each partition, 16 at the top | every scan flop on a chain, shift passes; partition 448 to 449 flops, top 63 to 658 | `2e0b732`, own check `check-scan-shift` |
+| control outputs after reset, four states | none unknown | none unknown | `2e0b732`, own check `check-four-state` on the RTL |
 | hold buffers | fewer than 5,000 at the top (aim) | top 7,482, partition 670 | `d5624d8`, runs 19 and 20, `scripts/hold_trace.py` and the repair logs |
 | cells, partition | 48,000 locked (24,000 planned) | 13,757 synthesized, 16,873 placed | `973b0ec`, run 21, `size` and `placement` |
-| cells, top's own logic | 32,000 locked (16,000 to 22,000 planned) | 38,414 synthesized, 62,506 placed | `973b0ec`, run 20, `size` and `placement` |
+| cells, top's own logic | 32,000 locked (16,000 to 22,000 planned) | 38,414 synthesized, 62,506 placed | `2e0b732`, run 24, `size` and `placement` |
 
 Open items:
-- The top's port register skew (56.1 ps against 55.6 ps in sign-off run
-  22, on one register) waits for the verdict of top sign-off run 24 on the
-  layout with the wider clock round.
 - Two partitions' registers are clocked 27 ps after the top's mean at SS,
   over the plan's 20 ps. Each was padded by one BUFx4 stage, which adds
   about 58 ps at SS in front of a partition clock pin, and the padding
@@ -91,14 +85,17 @@ Open items:
   5,750 of them sit on the request inputs and the return outputs, whose
   budgets count from the mean clock arrival with no minimum delay outside
   (see the top's clock record).
-- Flat setup is +14.4 ps and the partition's own +18.3 ps, against the
+- Flat setup is +14.5 ps and the partition's own +18.3 ps, against the
   aim of 22 ps (2% of the period). Both pass.
 - The mutant survivors (partition 1 of 30 and 1 of 20, top 2 of 30) have
   written arguments in the verification plan that they are equivalent at
   the ports, but no proof.
-- The top's `--release` run was not made: a release run compares with the
-  record of an earlier full run, and no full run of the top has passed yet.
-  Release 1.0 is therefore not declared.
+- The top's release run (`signoff run --release`, which compares with the
+  record that run 24 wrote) had not ended when this revision was written,
+  so release 1.0 is not declared.
+- The layouts of the sign-off come from one clean build at `d5624d8` and
+  the top's repair stage run again at `2e0b732`, not from one
+  `make signoff` of a single commit from an empty build folder.
 
 ## Building and testing
 
