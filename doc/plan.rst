@@ -503,6 +503,12 @@ routed partition holds 2,975 um² of cells and 11,236 um² of macros in
 29,341 um², a utilization of 48.8%, because hold buffers and the repairs
 after routing were not known when the outline was fixed.
 
+On the outline of RTL freeze, with scan chains stitched by clock gate and
+the delay cells free for hold repair, the signed-off layouts hold 16,873
+placed cells in each partition (partition sign-off run 21) and 62,506 in
+the top's own logic (top sign-off run 24), about 130,000 in all, of which
+7,482 are the top's hold buffers and 670 each partition's.
+
 RTL freeze
 ----------
 
