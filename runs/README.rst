@@ -38,6 +38,7 @@ run                             stage reached     WNS        TNS        hold    
 `top_10_clock`_ 22              sign-off, failed  +26.6 ps   0          +11.6 ps  1         \-     not read     fdc0991
 `top_10_clock`_ 23              routed, repaired  +25.0 ps   0          +12.4 ps  1         4,104  not read     fdc0991
 `top_10_clock`_ 24              signed off        +26.6 ps   0          +11.6 ps  1         0      132,774 um2  fdc0991
+`top_10_clock`_ 25              released          +26.6 ps   0          +11.6 ps  1         0      132,774 um2  fdc0991
 ==============================  ================  =========  =========  ========  ========  =====  ===========  =======
 
 Rows that share a record are numbered by run. For runs that reached the

@@ -204,3 +204,8 @@ The project's own checks all passed on run 23's layout at ``2e0b732``.
 Run 23 was built in a clean clone of ``2e0b732`` from the databases of
 runs 19 and 20, which that commit's flow gives unchanged up to the top's
 repair stage, so only that stage ran again.
+
+Release run 25 (``signoff run --release`` at ``2e0b732``, with its own
+output folder) compared its figures with the record that run 24 wrote::
+
+    SIGNOFF PASS tl1_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

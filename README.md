@@ -25,12 +25,13 @@ register's clock gate, `0fe0600`, and an assertion in the miss table,
 `fdc0991`).
 
 **Status.** Both levels are signed off on the outline of RTL freeze:
-SIGNOFF PASS in partition sign-off run 21 (and in its release run 22,
-`signoff run --release`) and in top sign-off run 24, and every one of the
-project's own checks passes on the same layouts. The top's layout is that
-of commit `2e0b732`, the partition's that of `d5624d8`, whose flow gives
-the same partition. The top's release run had not ended when this
-revision was written, so release 1.0 is not declared. The open items are
+SIGNOFF PASS in partition sign-off run 21 and top sign-off run 24, and
+under the release bars (`signoff run --release`) in partition run 22 and
+top run 25, and every one of the project's own checks passes on the same
+layouts. The top's layout is that of commit `2e0b732`, the partition's
+that of `d5624d8`, whose flow gives the same partition. Release 1.0 is not
+declared, because these layouts do not come from one `make signoff` of a
+single commit from an empty build folder. The open items are
 listed under the table, and [signoff/pending](signoff/pending) is empty.
 
 ## Targets and measured results
@@ -90,9 +91,6 @@ Open items:
 - The mutant survivors (partition 1 of 30 and 1 of 20, top 2 of 30) have
   written arguments in the verification plan that they are equivalent at
   the ports, but no proof.
-- The top's release run (`signoff run --release`, which compares with the
-  record that run 24 wrote) had not ended when this revision was written,
-  so release 1.0 is not declared.
 - The layouts of the sign-off come from one clean build at `d5624d8` and
   the top's repair stage run again at `2e0b732`, not from one
   `make signoff` of a single commit from an empty build folder.
