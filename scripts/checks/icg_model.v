@@ -16,6 +16,7 @@ module ICGx1_ASAP7_75t_R (
 
 endmodule
 
+// the LVT and SLVT flavours behave as the RVT gate
 module ICGx1_ASAP7_75t_L (
   input  CLK,
   input  ENA,
@@ -23,13 +24,7 @@ module ICGx1_ASAP7_75t_L (
   output GCLK
 );
 
-  reg enable_latched;
-
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable_latched <= ENA | SE;
-
-  assign GCLK = CLK & enable_latched;
+  ICGx1_ASAP7_75t_R u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 
 endmodule
 
@@ -40,12 +35,6 @@ module ICGx1_ASAP7_75t_SL (
   output GCLK
 );
 
-  reg enable_latched;
-
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable_latched <= ENA | SE;
-
-  assign GCLK = CLK & enable_latched;
+  ICGx1_ASAP7_75t_R u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 
 endmodule
