@@ -9,7 +9,7 @@ is accepted, ten at most. Misses leave on a 32-bit request port and fills
 return on a 512-bit credit port. A 32-bit AXI4-Lite port on the half-rate
 control clock carries port enables, invalidate and counters.
 
-![top level after routing](runs/top_10_route.png)
+![top level of release 1.0 after routing](runs/release_1_0_top.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and
 registers in [doc/interface.rst](doc/interface.rst), the units in
@@ -24,76 +24,76 @@ changes followed, each with its reason in its commit (the fill beat
 register's clock gate, `0fe0600`, and an assertion in the miss table,
 `fdc0991`).
 
-**Status.** Both levels are signed off on the outline of RTL freeze:
-SIGNOFF PASS in partition sign-off run 21 and top sign-off run 24, and
-under the release bars (`signoff run --release`) in partition run 22 and
-top run 25, and every one of the project's own checks passes on the same
-layouts. The top's layout is that of commit `2e0b732`, the partition's
-that of `d5624d8`, whose flow gives the same partition. Release 1.0 is not
-declared, because these layouts do not come from one `make signoff` of a
-single commit from an empty build folder. The open items are
-listed under the table, and [signoff/pending](signoff/pending) is empty.
+**Status.** Release 1.0 is commit `4bde52d`. On a clean clone of it,
+with an empty build folder, `make signoff` built both levels to GDS
+(partition run 23, top run 26), signed off the partition (sign-off run 24,
+SIGNOFF PASS, 28 passed) and then the top (sign-off run 27, SIGNOFF PASS,
+29 passed), and the project's own checks passed (9 of 9). `signoff run
+--release` then passed at both levels (partition run 25, 29 passed; top
+run 28, 30 passed), and `make handoff` built the 22 hand-off
+views and read them back (PASS). The record is
+[runs/release_1_0.rst](runs/release_1_0.rst). The layouts are the same as
+those of partition run 20 and top run 23, which earlier sign-off runs had
+judged. [signoff/pending](signoff/pending) is empty; the aims that are
+still missed are listed under the table.
 
 ## Targets and measured results
 
-The partition is partition run 20, built from an empty build folder on a
-clean clone of `d5624d8` (`make signoff`), and sign-off runs 21 and 22
-judged it at `973b0ec`, which changes only the partition's sign-off budget
-for `fill_valid`. The top is top run 23: top run 19 of the same build with
-the clock round of `2e0b732` at the end of its repair stage, which a clean
-clone of `2e0b732` ran again from run 19's databases. Top sign-off run 24
-judged it at `2e0b732`, and the project's own checks ran on both layouts
-there. Power and IR figures rest on the stated SRAM power and are
-estimates. Coverage and mutant figures of the top come from sign-off run 24.
+Every figure below comes from the release build of commit `4bde52d`:
+partition run 23 with sign-off run 24, top run 26 with sign-off run 27, and
+the project's own checks that `make signoff` ran on those layouts. Power
+and IR figures rest on the stated SRAM power and are estimates.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| sustained hit rate | 1.0 quad per cycle | 1.000 | `973b0ec`, partition sign-off run 21, `bench` |
-| quads presented per cycle while slots drain | 4 | 4 | `973b0ec`, run 21, `bench` |
-| conflict-free hit latency | at most 10 cycles | 10 | `973b0ec`, run 21, `bench`, largest over all runs |
-| bench on the RTL and the routed netlists, both levels | every run passes | passed | partition run 21, top run 24, `bench` and `gatesim` |
-| line and branch coverage | 90% | partition 100%, 100%; top 100%, 99.58% | partition run 21, top run 24, `coverage` |
-| mutants caught, all and control | 85% and 70% | partition 29 of 30, 19 of 20; top 28 of 30, 20 of 20 | partition run 21, top run 24, `mutants` |
-| setup and hold at SS, TT and FF, both modes, routed | no negative slack | partition +18.3 ps, +10.9 ps | `973b0ec`, partition sign-off run 21, `slack` |
-| the same at the top, with the partition's views | no negative slack | setup +26.6 ps, hold +11.6 ps | `2e0b732`, top sign-off run 24, `slack` |
-| port register skew at the top, clock slew | 55.6 ps, 60 ps | 47.3 ps, 27.4 ps (56.7 ps in run 20, before the clock round) | `2e0b732`, top sign-off run 24, `clocks` |
-| the same flat across both levels | no negative slack | setup +14.5 ps (SS), hold +10.9 ps (FF) | `2e0b732`, runs 23 and 20, own check `check-flat-timing` |
-| partitions' registers against the top's mean clock arrival | within about 20 ps | +1.1 to +26.9 ps at SS, +2.8 to +15.3 ps at FF | `d5624d8`, top run 19, clock tree step |
-| port register skew, clock slew | 55.6 ps, 60 ps | partition 13.5 ps, 27.1 ps | `973b0ec`, run 21, `clocks` |
-| static IR drop of the partition at full load | 0.6% | 0.36% | `973b0ec`, run 21, `ir` |
-| static IR drop of the top at full load | 1.8% | 0.82%, with the partitions at their own runs' power | `2e0b732`, top sign-off run 24, `ir` |
-| static IR drop at 1.25 times full load, levels added | 3% per rail | VDD 1.30%, VSS 1.41% | `2e0b732`, runs 24 and 21, own check `check-ir-map` |
-| DRC and LVS | no class of error beyond a stock block's | passed at both levels (42 via spacing markers at the partitions' pins in the top's run 18, none now) | partition run 21, top run 24, `drc`, `lvs` |
-| router's DRC | no marker | passed at both levels | partition run 21, top run 24, `routing` |
-| idle and quarter-load power against full load | 15% and 40% | 12.5% and 35.1%, full load 23.12 mW (standard cells, TT) | `2e0b732`, runs 23 and 20, own check `check-power` |
-| flops behind clock gates | at least 92% | partition 97.4%, top 97.0%, block 97.2% | `2e0b732`, own check `check-gated-flops` on the signed-off netlists |
-| SLVT share of cells | at most 35% | partition 0.2%, top 7.9%, block 3.9% | `2e0b732`, own check `check-slvt` |
-| partition utilization | 46% | 45.5% | `973b0ec`, run 21, `placement`, and own check `check-utilization` |
-| outline | partition 30,800 to 30,900 um2, top 247,000 to 247,800 um2 | partition 147.84 x 208.98 um (30,896 um2), top 629.6 x 393.5 um (247,748 um2 bounding box) | partition run 21, top run 24, `goals` |
-| channels between partitions | at most 12 um | 9.98 um | `2e0b732`, own check `check-utilization` |
-| scan chains | 6 in each partition, 16 at the top | every scan flop on a chain, shift passes; partition 448 to 449 flops, top 63 to 658 | `2e0b732`, own check `check-scan-shift` |
-| control outputs after reset, four states | none unknown | none unknown | `2e0b732`, own check `check-four-state` on the RTL |
-| hold buffers | fewer than 5,000 at the top (aim) | top 7,482, partition 670 | `d5624d8`, runs 19 and 20, `scripts/hold_trace.py` and the repair logs |
-| cells, partition | 48,000 locked (24,000 planned) | 13,757 synthesized, 16,873 placed | `973b0ec`, run 21, `size` and `placement` |
-| cells, top's own logic | 32,000 locked (16,000 to 22,000 planned) | 38,414 synthesized, 62,506 placed | `2e0b732`, run 24, `size` and `placement` |
+| sustained hit rate | 1.0 quad per cycle | 1.000 | `4bde52d`, partition sign-off run 24, `bench` |
+| quads presented per cycle while slots drain | 4 | 4 | `4bde52d`, run 24, `bench` |
+| conflict-free hit latency | at most 10 cycles | 10 | `4bde52d`, run 24, `bench`, largest over all runs |
+| bench on the RTL and the routed netlists, both levels | every run passes | passed | `4bde52d`, partition run 24, top run 27, `bench` and `gatesim` |
+| line and branch coverage | 90% | partition 100%, 100%; top 100%, 99.58% | `4bde52d`, partition run 24, top run 27, `coverage` |
+| mutants caught, all and control | 85% and 70% | partition 29 of 30, 19 of 20; top 28 of 30, 20 of 20 | `4bde52d`, partition run 24, top run 27, `mutants` |
+| setup and hold at SS, TT and FF, both modes, routed | no negative slack | partition +18.3 ps, +10.9 ps | `4bde52d`, partition sign-off run 24, `slack` |
+| the same at the top, with the partition's views | no negative slack | setup +26.6 ps, hold +11.6 ps | `4bde52d`, top sign-off run 27, `slack` |
+| port register skew at the top, clock slew | 55.6 ps, 60 ps | 47.3 ps, 27.4 ps | `4bde52d`, top sign-off run 27, `clocks` |
+| the same flat across both levels | no negative slack | setup +14.5 ps (SS), hold +10.9 ps (FF) | `4bde52d`, runs 26 and 23, own check `check-flat-timing` |
+| partitions' registers against the top's mean clock arrival | within about 20 ps | +1.1 to +26.9 ps at SS, +2.8 to +15.3 ps at FF | `4bde52d`, top run 26, clock tree step |
+| port register skew, clock slew | 55.6 ps, 60 ps | partition 13.5 ps, 27.1 ps | `4bde52d`, partition run 24, `clocks` |
+| static IR drop of the partition at full load | 0.6% | 0.36% | `4bde52d`, partition run 24, `ir` |
+| static IR drop of the top at full load | 1.8% | 0.82%, with the partitions at their own run's power | `4bde52d`, top sign-off run 27, `ir` |
+| static IR drop at 1.25 times full load, levels added | 3% per rail | VDD 1.30%, VSS 1.41% | `4bde52d`, runs 27 and 24, own check `check-ir-map` |
+| DRC and LVS | no class of error beyond a stock block's | passed at both levels | `4bde52d`, partition run 24, top run 27, `drc`, `lvs` |
+| router's DRC | no marker | passed at both levels | `4bde52d`, partition run 24, top run 27, `routing` |
+| idle and quarter-load power against full load | 15% and 40% | 12.5% and 35.1%, full load 23.12 mW (standard cells, TT) | `4bde52d`, runs 26 and 23, own check `check-power` |
+| flops behind clock gates | at least 92% | partition 97.4%, top 97.0%, block 97.2% | `4bde52d`, own check `check-gated-flops` on the signed-off netlists |
+| SLVT share of cells | at most 35% | partition 0.2%, top 7.9%, block 3.9% | `4bde52d`, own check `check-slvt` |
+| partition utilization | 46% | 45.5% | `4bde52d`, partition run 24, `placement`, and own check `check-utilization` |
+| outline | partition 30,800 to 30,900 um2, top 247,000 to 247,800 um2 | partition 147.84 x 208.98 um (30,896 um2), top 629.6 x 393.5 um (247,748 um2 bounding box) | `4bde52d`, partition run 24, top run 27, `goals` |
+| channels between partitions | at most 12 um | 9.98 um | `4bde52d`, own check `check-utilization` |
+| scan chains | 6 in each partition, 16 at the top | every scan flop on a chain, shift passes; partition 448 to 449 flops, top 63 to 658 | `4bde52d`, own check `check-scan-shift` |
+| control outputs after reset, four states | none unknown | none unknown | `4bde52d`, own check `check-four-state` on the RTL |
+| hand-off views, read back and held against the routed block | every view reads; models within 5 ps | 22 views, PASS; largest difference 2.2 ps (SS) | `4bde52d`, `make handoff` on the release build |
+| hold buffers | fewer than 5,000 at the top (aim) | top 7,482, partition 670 | `4bde52d`, runs 26 and 23, `scripts/hold_trace.py` |
+| cells, partition | 48,000 locked (24,000 planned) | 13,757 synthesized, 16,873 placed | `4bde52d`, partition run 24, `size` and `placement` |
+| cells, top's own logic | 32,000 locked (16,000 to 22,000 planned) | 38,414 synthesized, 62,506 placed | `4bde52d`, top run 27, `size` and `placement` |
 
-Open items:
+Open items (aims that are missed; every limit of the specification is met):
 - Two partitions' registers are clocked 27 ps after the top's mean at SS,
   over the plan's 20 ps. Each was padded by one BUFx4 stage, which adds
   about 58 ps at SS in front of a partition clock pin, and the padding
-  cannot predict its first step.
-- The top holds 7,482 hold buffers, against the aim of fewer than 5,000.
-  5,750 of them sit on the request inputs and the return outputs, whose
-  budgets count from the mean clock arrival with no minimum delay outside
-  (see the top's clock record).
+  cannot predict its first step. A smaller first stage is the fix, and it
+  is not in the release.
+- The top holds 7,482 hold buffers, against the aim of fewer than 5,000
+  (17,012 in the trial layout). 5,750 of them sit on the request inputs and
+  the return outputs, whose budgets count from the mean clock arrival with
+  no minimum delay outside (see the top's clock record). A shorter top
+  tree is the lever, since the hold pessimism is a share of its latency.
 - Flat setup is +14.5 ps and the partition's own +18.3 ps, against the
   aim of 22 ps (2% of the period). Both pass.
 - The mutant survivors (partition 1 of 30 and 1 of 20, top 2 of 30) have
   written arguments in the verification plan that they are equivalent at
   the ports, but no proof.
-- The layouts of the sign-off come from one clean build at `d5624d8` and
-  the top's repair stage run again at `2e0b732`, not from one
-  `make signoff` of a single commit from an empty build folder.
+- The top's clock round (`flow/scripts/clock_eco_tl1_top.tcl`) writes its
+  35 ps threshold twice, in the test and in the message.
 
 ## Building and testing
 
