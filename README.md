@@ -114,7 +114,7 @@ command, which is the project's sign-off, OpenROAD-flow-scripts at
 | `make handoff`, `make handoff-bad` | the hand-off views in `build/handoff` from the final databases, read back and held against the routed top; and a model read at the wrong corner, which must fail |
 | `make handoff-docs HANDOFF_RUN=... HANDOFF_COMMIT=...` | the generated tables of the power, IR and integration documents, naming the layouts' runs and commit |
 
-CI runs `.ci/run`, which calls `make ci`. On a clean clone of `c09652c`
-with an empty HOME, on a machine that was running a full sign-off of the
-top at the same time, it passed all six steps in 857 s, of which the
-function step, beside the others, took 855 s and the early step 518 s.
+CI runs `.ci/run`, which calls `make ci`. On a clean clone of `1b6c199`
+(release 1.0 and its records) with an empty HOME, on an otherwise idle
+machine with 15 cores, it passed all six steps in 551 s, of which the
+function step, beside the others, took 549 s and the early step 218 s.
