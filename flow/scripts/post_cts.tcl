@@ -196,6 +196,7 @@ if {[llength $::block_clock_pins]} {
   puts [format "clock tree: top's mean latency %.1f ps at SS, %.1f ps at FF, %d taps on the free tree" \
     [dict get $means slow] [dict get $means fast] [llength $taps]]
 
+  set feeds [dict create]
   # Each block pin hangs on the latest tap from which a chain of BUFx12f,
   # taken at 0.5 ps a micron, still reaches it early enough for the block's
   # registers to meet the top's mean, so that the block and the top share as
@@ -242,6 +243,7 @@ if {[llength $::block_clock_pins]} {
       }
       set load [get_pins $name/A]
     }
+    dict set feeds $iterm [llength $places]
     puts [format "clock tree: %s on %s (%.1f ps at SS) over %d buffers along %.0f um" [$inst getName] \
       [$net getName] $arrival [llength $places] $length]
   }
@@ -275,8 +277,23 @@ if {[llength $::block_clock_pins]} {
 
   # Early blocks get BUFx4 stages in front of their pins, as long as the
   # last stage's step at each corner says that the next one brings the worse
-  # of the two corners closer to the top's mean.
+  # of the two corners closer to the top's mean. A block pin that hangs on
+  # the top's tree without feed buffers loads that tree, and a stage in
+  # front of it speeds the tree up and brings the top's mean forward, which
+  # makes every block later. Those blocks are padded first, so that the
+  # others are padded against the mean as it ends.
+  set order {}
   foreach iterm $::block_clock_pins {
+    if {[dict get $feeds $iterm] == 0} {
+      lappend order $iterm
+    }
+  }
+  foreach iterm $::block_clock_pins {
+    if {[dict get $feeds $iterm] > 0} {
+      lappend order $iterm
+    }
+  }
+  foreach iterm $order {
     set inst [$iterm getInst]
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     lassign [$iterm getAvgXY] found x y
@@ -294,11 +311,37 @@ if {[llength $::block_clock_pins]} {
           break
         }
       }
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $pin] -location $location \
-        -buffer_name [$inst getName]_clock -net_name [$inst getName]_clock
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $pin] -location $location \
+        -buffer_name [$inst getName]_clock -net_name [$inst getName]_clock]
       estimate_parasitics -placement
       set new_slow [block_offset $iterm $root slow]
       set new_fast [block_offset $iterm $root fast]
+      # The first stage's step cannot be predicted (a BUFx4 in front of a
+      # block pin steps about 36 ps at SS), so it is tried in several sizes,
+      # and the one whose offsets lie closest to the mean at the worse
+      # corner stays.
+      if {$links == 0} {
+        if {[catch {$buffer getName} buffer_name]} {
+          set buffer_name [get_full_name $buffer]
+        }
+        set first [$block findInst $buffer_name]
+        set best [list BUFx4_ASAP7_75t_R $new_slow $new_fast]
+        foreach cell {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx6f_ASAP7_75t_R} {
+          $first swapMaster [[ord::get_db] findMaster $cell]
+          estimate_parasitics -placement
+          set try_slow [block_offset $iterm $root slow]
+          set try_fast [block_offset $iterm $root fast]
+          set try [tcl::mathfunc::max [expr {abs($try_slow)}] [expr {abs($try_fast)}]]
+          if {$try < [tcl::mathfunc::max [expr {abs([lindex $best 1])}] [expr {abs([lindex $best 2])}]]} {
+            set best [list $cell $try_slow $try_fast]
+          }
+        }
+        lassign $best cell new_slow new_fast
+        $first swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        puts [format "clock tree: %s first stage %s, %.1f ps at SS, %.1f ps at FF from the top's mean" \
+          [$inst getName] $cell $new_slow $new_fast]
+      }
       set step_slow [expr {$new_slow - $slow}]
       set step_fast [expr {$new_fast - $fast}]
       set slow $new_slow
