@@ -370,9 +370,12 @@ its own from the root.
        share is short, and padding stops where the worse corner would get
        worse. Every partition must be within 20 ps at both corners.
      - Clock tree step of top run 19, offsets at SS and FF: +1.1 to
-       +26.9 ps at SS and +2.8 to +15.3 ps at FF. Two partitions stay
-       27 ps late at SS, because the first padding stage cannot be
-       predicted (open).
+       +26.9 ps at SS and +2.8 to +15.3 ps at FF; two partitions were
+       27 ps late at SS, because padding the partitions that hang on the
+       top's tree unloaded it and moved the top's mean forward after the
+       others were padded. Those are now padded first, and the first stage
+       is sized: clock tree step of top run 29, -8.8 to +10.9 ps at SS and
+       -2.1 to +10.5 ps at FF, and sign-off run 30.
    * - DR28
      - The partition's port budgets leave no room for the OCV derate on the
        part of the tree that the levels do not share, nor for a partition

@@ -20,6 +20,8 @@ run                             stage reached     WNS        TNS        hold    
 `release_1_0`_ 23              routed, repaired  +16.3 ps   0          +11.1 ps  521       0      not read     fdc0991
 `release_1_0`_ 24              signed off        +18.3 ps   0          +10.9 ps  521       0      13,957 um2   fdc0991
 `release_1_0`_ 25              released          +18.3 ps   0          +10.9 ps  521       0      13,957 um2   fdc0991
+`top_11_padding`_ 26           routed, repaired  +16.3 ps   0          +11.1 ps  521       0      not read     fdc0991
+`top_11_padding`_ 27           signed off        +18.3 ps   0          +10.9 ps  521       0      13,957 um2   fdc0991
 `top_01_place`_                 placement         -170.4 ps  -52.3 ns   +5.6 ps   not run   \-     125,656 um2  \-
 `top_02_place`_                 placement         -65.1 ps   -427 ps    +5.8 ps   3,022     \-     125,634 um2  \-
 `top_03_place`_                 placement         -76.0 ps   -615 ps    +5.9 ps   0         \-     125,604 um2  \-
@@ -45,6 +47,8 @@ run                             stage reached     WNS        TNS        hold    
 `release_1_0`_ 26              routed, repaired  +25.0 ps   0          +12.4 ps  1         4,104  not read     fdc0991
 `release_1_0`_ 27              signed off        +26.6 ps   0          +11.6 ps  1         0      132,774 um2  fdc0991
 `release_1_0`_ 28              released          +26.6 ps   0          +11.6 ps  1         0      132,774 um2  fdc0991
+`top_11_padding`_ 29           routed, repaired  +24.6 ps   0          +12.4 ps  1         4,104  not read     fdc0991
+`top_11_padding`_ 30           signed off        +29.7 ps   0          +11.9 ps  1         0      132,800 um2  fdc0991
 ==============================  ================  =========  =========  ========  ========  =====  ===========  =======
 
 Rows that share a record are numbered by run. For runs that reached the
@@ -78,3 +82,4 @@ until the first reset.
 .. _top_10_clock: top_10_clock.rst
 .. _top_08_route: top_08_route.rst
 .. _release_1_0: release_1_0.rst
+.. _top_11_padding: top_11_padding.rst

@@ -37,6 +37,8 @@ BUFx4, and that stage added about 58 ps at SS, because it drives the
 partition's clock pin. The padding step takes no stage whose predicted
 step would make the worse corner worse, but it cannot predict the first.
 A smaller first stage is the fix, and it is not in this run.
+(The record of top run 29 finds another cause: the top's mean moved 22 ps
+forward as the other partitions were padded.)
 
 ================================================  ===================  =====================
 figure                                            trial run 17         run 19

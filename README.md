@@ -37,6 +37,24 @@ those of partition run 20 and top run 23, which earlier sign-off runs had
 judged. [signoff/pending](signoff/pending) is empty; the aims that are
 still missed are listed under the table.
 
+**Since release 1.0.** Commit `2b8d5d6` changes only the top's clock step:
+the partition clock pins that hang on the top's tree are padded first,
+and the first padding stage is sized. `make signoff` of that commit (in a
+build folder that began empty in the same session, where a first try of
+the change had run the clock step before) built partition run 26 (the
+partition of release 1.0 again) and top run 29; partition sign-off run 27
+and top sign-off run 30 ended SIGNOFF PASS (28 and 29 passed). At run 29's
+clock step the partitions' registers lie -8.8 to +10.9 ps from the top's
+mean at SS (+26.9 ps at most in the release). In sign-off run 30 top setup
+and hold are +29.7 ps and +11.9 ps, port register skew
+48.8 ps, and flat setup +22.7 ps at SS and hold +10.9 ps at FF, so the
+flat aim of 22 ps is met. All nine of the project's own checks passed on
+these layouts (idle 12.6%, quarter load 35.3%, SLVT 5.8% of the block).
+`signoff run --release` and
+`make handoff` were not run on this commit, so release 1.0 stays
+`4bde52d`. The record is [runs/top_11_padding.rst](runs/top_11_padding.rst),
+and `runs/signoff.csv` now holds the figures of runs 27 and 30.
+
 ## Targets and measured results
 
 Every figure below comes from the release build of commit `4bde52d`:
@@ -77,18 +95,19 @@ and IR figures rest on the stated SRAM power and are estimates.
 | cells, top's own logic | 32,000 locked (16,000 to 22,000 planned) | 38,414 synthesized, 62,506 placed | `4bde52d`, top run 27, `size` and `placement` |
 
 Open items (aims that are missed; every limit of the specification is met):
-- Two partitions' registers are clocked 27 ps after the top's mean at SS,
-  over the plan's 20 ps. Each was padded by one BUFx4 stage, which adds
-  about 58 ps at SS in front of a partition clock pin, and the padding
-  cannot predict its first step. A smaller first stage is the fix, and it
-  is not in the release.
-- The top holds 7,482 hold buffers, against the aim of fewer than 5,000
-  (17,012 in the trial layout). 5,750 of them sit on the request inputs and
+- In release 1.0, two partitions' registers are clocked 27 ps after the
+  top's mean at SS, over the plan's 20 ps. Padding the partitions whose
+  pins hang on the top's tree had unloaded that tree and brought the top's
+  mean 22 ps forward after the others were padded. Fixed since the release
+  (`2b8d5d6`, top run 30: -8.8 to +10.9 ps).
+- The top holds 7,482 hold buffers in release 1.0 (7,685 in top run 30),
+  against the aim of fewer than 5,000 (17,012 in the trial layout). 5,750 of them sit on the request inputs and
   the return outputs, whose budgets count from the mean clock arrival with
   no minimum delay outside (see the top's clock record). A shorter top
   tree is the lever, since the hold pessimism is a share of its latency.
-- Flat setup is +14.5 ps and the partition's own +18.3 ps, against the
-  aim of 22 ps (2% of the period). Both pass.
+- Flat setup is +14.5 ps in release 1.0 (+22.7 ps in top run 30 since)
+  and the partition's own +18.3 ps, against the aim of 22 ps (2% of the
+  period). All pass.
 - The mutant survivors (partition 1 of 30 and 1 of 20, top 2 of 30) have
   written arguments in the verification plan that they are equivalent at
   the ports, but no proof.
