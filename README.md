@@ -136,4 +136,7 @@ command, which is the project's sign-off, OpenROAD-flow-scripts at
 CI runs `.ci/run`, which calls `make ci`. On a clean clone of `1b6c199`
 (release 1.0 and its records) with an empty HOME, on an otherwise idle
 machine with 15 cores, it passed all six steps in 551 s, of which the
-function step, beside the others, took 549 s and the early step 218 s.
+function step, beside the others, took 549 s and the early step 218 s. A clean
+clone of `e56a8d0` (the clock step of `2b8d5d6` and its records) passed
+the same six steps in 616 s, beside the last of the project's own checks
+of top run 29.
