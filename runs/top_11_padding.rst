@@ -118,5 +118,5 @@ utilization 45.5% and channels 9.98 um, scan shift of all 6 and 40
 chains), each PASS. ``make check-flat-timing`` (setup +22.7 ps at SS, hold
 +10.9 ps at FF) and ``make check-ir-map`` (VDD 1.30%, VSS 1.41% at 1.25
 times, levels added) were run by hand on the same sign-off folders and
-passed; the copies that ``make signoff`` runs last had not ended when this
-record was written.
+passed, and the copies that ``make signoff`` runs last then gave the same
+figures; ``make signoff`` ended with ``9 passed, 0 failed``.

@@ -99,13 +99,13 @@ Open items (aims that are missed; every limit of the specification is met):
   top's mean at SS, over the plan's 20 ps. Padding the partitions whose
   pins hang on the top's tree had unloaded that tree and brought the top's
   mean 22 ps forward after the others were padded. Fixed since the release
-  (`2b8d5d6`, top run 30: -8.8 to +10.9 ps).
-- The top holds 7,482 hold buffers in release 1.0 (7,685 in top run 30),
+  (`2b8d5d6`: -8.8 to +10.9 ps at top run 29's clock step).
+- The top holds 7,482 hold buffers in release 1.0 (7,685 in top run 29),
   against the aim of fewer than 5,000 (17,012 in the trial layout). 5,750 of them sit on the request inputs and
   the return outputs, whose budgets count from the mean clock arrival with
   no minimum delay outside (see the top's clock record). A shorter top
   tree is the lever, since the hold pessimism is a share of its latency.
-- Flat setup is +14.5 ps in release 1.0 (+22.7 ps in top run 30 since)
+- Flat setup is +14.5 ps in release 1.0 (+22.7 ps on top run 29 since)
   and the partition's own +18.3 ps, against the aim of 22 ps (2% of the
   period). All pass.
 - The mutant survivors (partition 1 of 30 and 1 of 20, top 2 of 30) have
