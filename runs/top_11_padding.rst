@@ -78,6 +78,9 @@ The return stage's registers, loaded from the partitions' lanes, take 315
 buffers against 84, because ``u_bank_group0`` now launches 9 ps early
 instead of 27 ps late; the port groups stay the largest causes.
 
+``runs/top_11_padding_route.png`` is run 29's top, made by ``make images``
+and reduced with ``convert -resize 600x -colors 64``.
+
 Sign-off
 --------
 
