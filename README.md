@@ -34,8 +34,8 @@ run 28, 30 passed), and `make handoff` built the 22 hand-off
 views and read them back (PASS). The record is
 [runs/release_1_0.rst](runs/release_1_0.rst). The layouts are the same as
 those of partition run 20 and top run 23, which earlier sign-off runs had
-judged. [signoff/pending](signoff/pending) is empty; the aims that are
-still missed are listed under the table.
+judged. The list of open items is [tb/pending](tb/pending), which is empty;
+the aims that are still missed are listed under the table.
 
 **Since release 1.0.** Commit `2b8d5d6` changes only the top's clock step:
 the partition clock pins that hang on the top's tree are padded first,
@@ -80,7 +80,7 @@ and IR figures rest on the stated SRAM power and are estimates.
 | static IR drop of the top at full load | 1.8% | 0.82%, with the partitions at their own run's power | `4bde52d`, top sign-off run 27, `ir` |
 | static IR drop at 1.25 times full load, levels added | 3% per rail | VDD 1.30%, VSS 1.41% | `4bde52d`, runs 27 and 24, own check `check-ir-map` |
 | DRC and LVS | no class of error beyond a stock block's | passed at both levels | `4bde52d`, partition run 24, top run 27, `drc`, `lvs` |
-| router's DRC | no marker | passed at both levels | `4bde52d`, partition run 24, top run 27, `routing` |
+| router's DRC | no marker | sign-off's `routing` check passed at both levels (0 rule violations, 0 shorts, 0 opens). The router's own report is empty for the partition, but lists 4,104 markers at the top: an end-of-line spacing and a short on M4 and on M5 at each of the 1,028 and 1,024 return pins on the notch's two edges, because it counts the notch as a blockage that those pins touch (the pins must end on that edge; see the top's routing record) | `4bde52d`, partition run 24, top run 27, `routing`; the router's reports read in partition run 26 and top runs 10 to 12 and 29 |
 | idle and quarter-load power against full load | 15% and 40% | 12.5% and 35.1%, full load 23.12 mW (standard cells, TT) | `4bde52d`, runs 26 and 23, own check `check-power` |
 | flops behind clock gates | at least 92% | partition 97.4%, top 97.0%, block 97.2% | `4bde52d`, own check `check-gated-flops` on the signed-off netlists |
 | SLVT share of cells | at most 35% | partition 0.2%, top 7.9%, block 3.9% | `4bde52d`, own check `check-slvt` |
