@@ -30,6 +30,7 @@ proc arrival {pin} {
 # the period (55.6 ps) from the mean. The flow's extraction puts the late
 # registers up to 14 ps closer to the mean than sign-off's does, so the
 # round starts 20 ps short of the limit.
+set threshold 35.0
 set mean [mean_clock_arrival clk slow]
 set late {}
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
@@ -38,11 +39,11 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     continue
   }
   set arrival [arrival $pin]
-  if {$arrival - $mean > 35.0} {
+  if {$arrival - $mean > $threshold} {
     lappend late [list $inst $pin $arrival]
   }
 }
-puts [format "clock eco: mean %.1f ps at SS, %d registers more than 35 ps later" $mean [llength $late]]
+puts [format "clock eco: mean %.1f ps at SS, %d registers more than %.0f ps later" $mean [llength $late] $threshold]
 
 set swapped {}
 foreach entry $late {

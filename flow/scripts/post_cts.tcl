@@ -118,6 +118,33 @@ set ::clock_tree_built 1
 source [file normalize [file join [file dirname [info script]] ../../constraints/$::env(DESIGN_NAME).sdc]]
 estimate_parasitics -placement
 
+# Return registers clocked after the mean
+# The output budgets count from the mean clock arrival with a minimum delay
+# of 0 outside, so a return register must not change its output before the
+# mean at FF, less the early derate on its own clock path: in top run 29 the
+# 2,048 texel bits of the return outputs took 2,421 hold buffers. Their
+# setup has hundreds of ps to spare (an output budget of 450 ps of 1,111).
+# Each clock gate of the return stage gets one BUFx4 in front of its clock
+# pin, which clocks its registers about 25 ps later at SS and 14 ps later
+# at FF (a stage whose only load is the gate's clock pin). Together with
+# the spread of the tree that keeps them inside sign-off's port register
+# bar of 5% of the period (55.6 ps) from the mean; two stages would not.
+set late_gates {}
+foreach inst [$block getInsts] {
+  if {[string match u_return_stage.* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    lappend late_gates $inst
+  }
+}
+foreach gate $late_gates {
+  lassign [$gate getLocation] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list [get_pins [$gate getName]/CLK]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name [$gate getName]_late -net_name [$gate getName]_late
+}
+if {[llength $late_gates]} {
+  puts "clock tree: [llength $late_gates] clock gates of the return stage clocked one BUFx4 later"
+}
+
 # Hardened blocks onto the tree
 # A block's registers are clocked its own mean insertion delay after its
 # clock pin, taken at each corner as the midpoint of the shortest and longest
@@ -168,13 +195,36 @@ proc report_block_offsets {label wanted} {
   }
 }
 
+# the distance of a pair of offsets, at SS and FF, from the mean: the worse corner's
+proc worse_distance {slow fast} {
+  tcl::mathfunc::max [expr {abs($slow)}] [expr {abs($fast)}]
+}
+
+# the name of a cell that insert_buffer returned, as an object or as a name
+proc cell_name {cell} {
+  if {[catch {$cell getName} name]} {
+    set name [get_full_name $cell]
+  }
+  return $name
+}
+
 if {[llength $::block_clock_pins]} {
-  set spacing 80.0
+  # Feed chains of BUFx16f every 120 um: in trials at the clock step (on a
+  # tree with the gates split, with the same tree for each chain), the
+  # farthest partition (482 um of path) came 84 ps after the top's mean at
+  # SS over BUFx16f every 120 um, 109 ps after over BUFx16f every 80 um,
+  # 113 and 117 ps after over BUFx24 every 150 and 100 um (whose input
+  # loads the chain's wire), and 131 ps after over BUFx12f every 60 um.
+  set spacing 120.0
+  set feed_cell BUFx16f_ASAP7_75t_R
   set ::clock_tree_built 1
   source [file normalize [file join [file dirname [info script]] ../../constraints/$::env(DESIGN_NAME).sdc]]
   estimate_parasitics -placement
 
-  # taps: the root and every buffer of the free tree, with its place and arrival
+  # taps: the clock pin and every buffer of the free tree, with its place
+  # and arrival. A chain hung on the pin's own net skips the root buffer;
+  # since each chain starts with a buffer beside its tap, the pin's net takes
+  # one more cell input and almost no wire.
   set root [lindex [dict get $wanted [lindex $::block_clock_pins 0]] 0]
   set port [$block findBTerm $root]
   set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
@@ -197,7 +247,7 @@ if {[llength $::block_clock_pins]} {
     [dict get $means slow] [dict get $means fast] [llength $taps]]
 
   set feeds [dict create]
-  # Each block pin hangs on the latest tap from which a chain of BUFx12f,
+  # Each block pin hangs on the latest tap from which a chain of feed buffers,
   # taken at 0.5 ps a micron, still reaches it early enough for the block's
   # registers to meet the top's mean, so that the block and the top share as
   # much of the tree as they can.
@@ -222,8 +272,17 @@ if {[llength $::block_clock_pins]} {
     set turn_y [expr {$pin_y + 3.0}]
     set legs [list 3.0 [expr {abs($tap_x - $pin_x)}] [expr {abs($tap_y - $turn_y)}]]
     set length [tcl::mathop::+ {*}$legs]
+    # The chain starts with a buffer beside its tap, so that the tap's net
+    # takes one cell input and no long wire: in a trial a block pin hung on
+    # a net of the top's tree over 113 um of bare wire slowed the top's
+    # registers by 51 ps at SS. The other buffers follow every spacing
+    # towards the pin.
+    set stops {}
+    for {set along [expr {$length - 2.0}]} {$along > 0.0} {set along [expr {$along - $spacing}]} {
+      set stops [linsert $stops 0 $along]
+    }
     set places {}
-    for {set along [expr {$spacing / 2}]} {$along < $length - $spacing / 2} {set along [expr {$along + $spacing}]} {
+    foreach along $stops {
       if {$along <= 3.0} {
         lappend places [list $pin_x [expr {$pin_y + $along}]]
       } elseif {$along <= 3.0 + [lindex $legs 1]} {
@@ -236,12 +295,9 @@ if {[llength $::block_clock_pins]} {
     }
     set load [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     foreach place $places {
-      set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list $load] -location $place \
+      set buffer [insert_buffer -buffer_cell $feed_cell -load_pins [list $load] -location $place \
         -buffer_name [$inst getName]_clock_feed -net_name [$inst getName]_clock_feed]
-      if {[catch {$buffer getName} name]} {
-        set name [get_full_name $buffer]
-      }
-      set load [get_pins $name/A]
+      set load [get_pins [cell_name $buffer]/A]
     }
     dict set feeds $iterm [llength $places]
     puts [format "clock tree: %s on %s (%.1f ps at SS) over %d buffers along %.0f um" [$inst getName] \
@@ -304,12 +360,8 @@ if {[llength $::block_clock_pins]} {
     set step_fast 0.0
     set links 0
     while {$links < 32 && $slow < -10.0} {
-      if {$links > 0} {
-        set now [tcl::mathfunc::max [expr {abs($slow)}] [expr {abs($fast)}]]
-        set next [tcl::mathfunc::max [expr {abs($slow + $step_slow)}] [expr {abs($fast + $step_fast)}]]
-        if {$next >= $now} {
-          break
-        }
+      if {$links > 0 && [worse_distance [expr {$slow + $step_slow}] [expr {$fast + $step_fast}]] >= [worse_distance $slow $fast]} {
+        break
       }
       set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $pin] -location $location \
         -buffer_name [$inst getName]_clock -net_name [$inst getName]_clock]
@@ -321,19 +373,16 @@ if {[llength $::block_clock_pins]} {
       # and the one whose offsets lie closest to the mean at the worse
       # corner stays.
       if {$links == 0} {
-        if {[catch {$buffer getName} buffer_name]} {
-          set buffer_name [get_full_name $buffer]
-        }
-        set first [$block findInst $buffer_name]
-        set best [list BUFx4_ASAP7_75t_R $new_slow $new_fast]
+        set first [$block findInst [cell_name $buffer]]
+        set best [list BUFx4_ASAP7_75t_R $new_slow $new_fast [worse_distance $new_slow $new_fast]]
         foreach cell {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx6f_ASAP7_75t_R} {
           $first swapMaster [[ord::get_db] findMaster $cell]
           estimate_parasitics -placement
           set try_slow [block_offset $iterm $root slow]
           set try_fast [block_offset $iterm $root fast]
-          set try [tcl::mathfunc::max [expr {abs($try_slow)}] [expr {abs($try_fast)}]]
-          if {$try < [tcl::mathfunc::max [expr {abs([lindex $best 1])}] [expr {abs([lindex $best 2])}]]} {
-            set best [list $cell $try_slow $try_fast]
+          set try [worse_distance $try_slow $try_fast]
+          if {$try < [lindex $best 3]} {
+            set best [list $cell $try_slow $try_fast $try]
           }
         }
         lassign $best cell new_slow new_fast
