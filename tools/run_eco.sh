@@ -21,7 +21,10 @@ value() {
 
 export PLATFORM_DIR=$(value PLATFORM_DIR)
 export FILL_CELLS="$(value FILL_CELLS)"
-export HOLD_SLACK_MARGIN=$(value HOLD_SLACK_MARGIN)
+# a level may repair hold on the routed database to a margin of its own
+eco_hold=$(value ECO_HOLD_SLACK_MARGIN)
+export HOLD_SLACK_MARGIN=${eco_hold:-$(value HOLD_SLACK_MARGIN)}
+export SETUP_SLACK_MARGIN=$(value SETUP_SLACK_MARGIN)
 export DONT_USE_CELLS="$DONT_USE"
 export ECO_SLOW_LIBS="$(value SLOW_LIB_FILES)"
 export ECO_FAST_LIBS="$(value FAST_LIB_FILES)"
