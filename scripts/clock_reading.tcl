@@ -1,7 +1,8 @@
 # Reading of a routed clock tree at one corner: where the latency goes.
 #
 # Needs READ_DB (the routed database), READ_SPEF (the extracted parasitics of
-# the same layout, or empty for the placement estimate), READ_LIBS (the corner's Liberty files), READ_SDC and
+# the same layout, "extract" for the flow's own extraction, or empty for the
+# placement estimate), READ_LIBS (the corner's Liberty files), READ_SDC and
 # READ_OUT (a folder). For each clock it writes to READ_OUT:
 #   CLOCK_sinks.tsv   every register clock pin with its late rising arrival,
 #                     its place, its depth in cells from the root and the
@@ -18,8 +19,12 @@ foreach lib $::env(READ_LIBS) {
   read_liberty $lib
 }
 read_db $::env(READ_DB)
-# without parasitics (a database before routing), the placement estimate
-if {$::env(READ_SPEF) ne ""} {
+# without parasitics, the flow's own extraction of a routed database, or the
+# placement estimate of one before routing
+if {$::env(READ_SPEF) eq "extract"} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+} elseif {$::env(READ_SPEF) ne ""} {
   read_spef $::env(READ_SPEF)
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

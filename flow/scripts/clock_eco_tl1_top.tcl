@@ -86,7 +86,11 @@ foreach entry $late {
   lassign $entry inst pin arrival
   set worst [expr {max($worst, [arrival $pin] - $mean)}]
 }
-puts [format "clock eco: mean %.1f ps at SS, latest of those registers %.1f ps after it" $mean $worst]
+if {[llength $late]} {
+  puts [format "clock eco: mean %.1f ps at SS, latest of those registers %.1f ps after it" $mean $worst]
+} else {
+  puts [format "clock eco: mean %.1f ps at SS, no register to move" $mean]
+}
 puts [format "clock eco: setup %.1f ps (slow), hold %.1f ps (fast)" \
   [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 

@@ -43,6 +43,12 @@ proc report_state {label} {
 }
 report_state before
 
+# a level's own clock trim on the routed wires, where it has one
+set trim [file join [file dirname [info script]] clock_trim_[$block getName].tcl]
+if {[file exists $trim]} {
+  source $trim
+}
+
 # cells as routed
 set routed {}
 foreach inst [$block getInsts] {
@@ -54,7 +60,7 @@ foreach inst [$block getInsts] {
 # room for the flat timing of the top.
 remove_fillers
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Only new and resized cells may move. Every cell that was routed in place is

@@ -129,6 +129,8 @@ estimate_parasitics -placement
 # at FF (a stage whose only load is the gate's clock pin). Together with
 # the spread of the tree that keeps them inside sign-off's port register
 # bar of 5% of the period (55.6 ps) from the mean; two stages would not.
+# The gates' names hold brackets, which the new nets' names must not, or the
+# extraction of the layout cannot be read back.
 set late_gates {}
 foreach inst [$block getInsts] {
   if {[string match u_return_stage.* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
@@ -139,10 +141,67 @@ foreach gate $late_gates {
   lassign [$gate getLocation] x y
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list [get_pins [$gate getName]/CLK]] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name [$gate getName]_late -net_name [$gate getName]_late
+    -buffer_name return_clock_late -net_name return_clock_late
 }
 if {[llength $late_gates]} {
   puts "clock tree: [llength $late_gates] clock gates of the return stage clocked one BUFx4 later"
+}
+
+# Ingress registers clocked before the mean
+# The input budgets count from the mean clock arrival with a minimum delay
+# of 0 outside, so a request bit must not reach its queue entry before the
+# mean at FF plus the late derate on the entry's own clock path: in a routed
+# trial of this tree with late return registers (top run 34), the 976
+# request bits into the twelve entry registers of the ingress queues took
+# 2,966 hold buffers, about three delay cells a bit. Their setup has
+# hundreds of ps to spare (an input budget of 500 ps of 1,111). Each entry's
+# clock gate and the buffers below it, up to its 244 registers, take the
+# low-Vt flavour of the same cell, which keeps every footprint and wire. In
+# top run 35 that moved the ingress registers from -6.5 to -25.3 ps of the
+# mean at SS and from 0.0 to -6.2 ps at FF (the flow's extraction), inside
+# sign-off's port register bar of 55.6 ps. The gain at FF is small, since
+# low-Vt cells gain less at FF, and an earlier tap would break that bar at
+# SS first.
+proc faster_flavour {inst} {
+  set name [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_R $name]} {
+    return 0
+  }
+  set twin [[ord::get_db] findMaster [string map {_ASAP7_75t_R _ASAP7_75t_L} $name]]
+  if {$twin eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $twin
+  return 1
+}
+set early_cells 0
+set early_gates 0
+foreach inst [$block getInsts] {
+  if {![string match u_admit.g_entry*u_quad_gate* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr early_gates
+  set pending [list $inst]
+  while {[llength $pending]} {
+    set pending [lassign $pending cell]
+    incr early_cells [faster_flavour $cell]
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+          lappend pending [$load getInst]
+        }
+      }
+    }
+  }
+}
+if {$::env(DESIGN_NAME) eq "tl1_top"} {
+  if {$early_gates != 12} {
+    error "clock tree: $early_gates clock gates of the ingress queue entries, 12 expected"
+  }
+  puts "clock tree: $early_gates ingress entry gates and the buffers below them, $early_cells cells, in low Vt"
 }
 
 # Hardened blocks onto the tree
@@ -162,19 +221,51 @@ proc late_arrival {pin corner} {
   error "clock tree: no arrival at [get_full_name $pin] at the $corner corner"
 }
 
+# midway between the early and the late arrival, as the mean takes it
+proc mid_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner $pin]
+  if {[regexp {\([^ ]+ \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  error "clock tree: no arrival at [get_full_name $pin] at the $corner corner"
+}
+
+# A block's view gives the shortest and longest clock tree path by the edge
+# at its pin. They are read at 20 ps, the edge that the feed chains give
+# (20 to 23 ps at SS in top run 29), and their midpoint is the block's mean.
 proc insertion_delay {master corner} {
   set files [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
   set path [lsearch -inline -glob $files */${master}_${corner}.lib]
   set file [open $path]
   set text [read $file]
   close $file
+  set edge 20.0
   set delays {}
-  set pattern {timing_type : TYPE;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)}
   foreach type {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp [string map [list TYPE $type] $pattern] $text -> delay]} {
+    set pattern {timing_type : TYPE;\s*cell_rise\((\w+)\) \{\s*values\("([0-9.,]+)"}
+    if {![regexp [string map [list TYPE $type] $pattern] $text -> template values]} {
       error "clock tree: no $type in $path"
     }
-    lappend delays $delay
+    set index_pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \{[^\}]*index_1\("([0-9.,]+)"}]
+    if {![regexp $index_pattern $text -> index]} {
+      error "clock tree: no index for $template in $path"
+    }
+    set slews [split $index ,]
+    set times [split $values ,]
+    set found ""
+    for {set i 1} {$i < [llength $slews]} {incr i} {
+      set low [lindex $slews [expr {$i - 1}]]
+      set high [lindex $slews $i]
+      if {$edge >= $low && $edge <= $high} {
+        set share [expr {($edge - $low) / ($high - $low)}]
+        set found [expr {[lindex $times [expr {$i - 1}]] + $share * ([lindex $times $i] - [lindex $times [expr {$i - 1}]])}]
+        break
+      }
+    }
+    if {$found eq ""} {
+      error "clock tree: $edge ps outside the index of $type in $path"
+    }
+    lappend delays $found
   }
   expr {([lindex $delays 0] + [lindex $delays 1]) / 2}
 }
@@ -183,7 +274,7 @@ proc insertion_delay {master corner} {
 proc block_offset {iterm root corner} {
   set inst [$iterm getInst]
   set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-  expr {[late_arrival $pin $corner] + [insertion_delay [[$inst getMaster] getName] $corner] \
+  expr {[mid_arrival $pin $corner] + [insertion_delay [[$inst getMaster] getName] $corner] \
     - [mean_clock_arrival $root $corner]}
 }
 
@@ -248,7 +339,7 @@ if {[llength $::block_clock_pins]} {
 
   set feeds [dict create]
   # Each block pin hangs on the latest tap from which a chain of feed buffers,
-  # taken at 0.5 ps a micron, still reaches it early enough for the block's
+  # taken at 0.58 ps a micron, still reaches it early enough for the block's
   # registers to meet the top's mean, so that the block and the top share as
   # much of the tree as they can.
   foreach iterm $::block_clock_pins {
@@ -260,7 +351,7 @@ if {[llength $::block_clock_pins]} {
     set best [lindex $taps 0]
     foreach tap $taps {
       lassign $tap net x y arrival
-      set reach [expr {$arrival + 0.5 * (abs($x - $pin_x) + abs($y - $pin_y))}]
+      set reach [expr {$arrival + 0.58 * (abs($x - $pin_x) + abs($y - $pin_y))}]
       if {$reach <= $need && $arrival > [lindex $best 3]} {
         set best $tap
       }
@@ -312,11 +403,17 @@ if {[llength $::block_clock_pins]} {
   # Where a block is late even from the root, the top's tree is delayed
   # behind the root, which the blocks hung on the root are not.
   set links 0
+  set previous ""
   while {$links < 48} {
     set latest [tcl::mathfunc::max {*}[lmap iterm $::block_clock_pins {block_offset $iterm $root slow}]]
     if {$latest < 10.0} {
       break
     }
+    # a block fed from inside the tree moves with it
+    if {$previous ne "" && $latest > $previous - 1.0} {
+      error "clock tree: delaying the top's tree does not bring the latest block closer ([format %.1f $latest] ps)"
+    }
+    set previous $latest
     set tree_pins {}
     foreach iterm [[$port getNet] getITerms] {
       set name [[$iterm getInst] getName]
@@ -403,25 +500,70 @@ if {[llength $::block_clock_pins]} {
 }
 
 # Clocks that are timed together must reach their registers together, but
-# each tree is built for its own clock alone. A clock that arrives early is
-# delayed at its root by a chain of buffers until its mean latency at the slow
-# corner is within 20 ps of the latest clock's.
+# each tree is built for its own clock alone. An early clock is delayed at
+# its root by a chain of BUFx4, as long as the next stage brings it closer to
+# the latest clock at the worse of SS and FF. The step's estimate puts the
+# latest clock's tree of long trunk wires above the routed layout, by 4.6%
+# at SS and 4.0% at FF (582.6 against 556.0 ps and 336.4 against 323.1 ps in
+# top run 29), and the chain within 1%, so the chain aims at the latest
+# clock's means scaled by those factors.
+set routed_share {slow 0.954 fast 0.960}
 set means {}
 foreach clock [all_clocks] {
   dict set means [get_name $clock] [mean_clock_arrival [get_name $clock] slow]
 }
-set latest [tcl::mathfunc::max {*}[dict values $means]]
+set latest_mean [tcl::mathfunc::max {*}[dict values $means]]
+set latest_clock [lindex [dict keys $means] [lsearch -exact [dict values $means] $latest_mean]]
+set targets [dict map {corner share} $routed_share {
+  expr {$share * [mean_clock_arrival $latest_clock $corner]}
+}]
+proc clock_offsets {name targets} {
+  lmap corner {slow fast} {expr {[mean_clock_arrival $name $corner] - [dict get $targets $corner]}}
+}
 dict for {name mean} $means {
+  if {$name eq $latest_clock} {
+    continue
+  }
   set root [get_full_name [get_nets -of_objects [get_ports $name]]]
+  lassign [clock_offsets $name $targets] slow fast
   set links 0
-  while {$latest - $mean > 20.0 && $links < 64} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $root -buffer_name ${name}_balance -net_name ${name}_balance
+  while {$links < 64 && ($links > 0 || $slow < -10.0)} {
+    if {$links > 0 && [worse_distance [expr {$slow + $step_slow}] [expr {$fast + $step_fast}]] >= [worse_distance $slow $fast]} {
+      break
+    }
+    set stage [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $root -buffer_name ${name}_balance -net_name ${name}_balance]
     estimate_parasitics -placement
-    set mean [mean_clock_arrival $name slow]
+    lassign [clock_offsets $name $targets] new_slow new_fast
+    set step_slow [expr {$new_slow - $slow}]
+    set step_fast [expr {$new_fast - $fast}]
+    set slow $new_slow
+    set fast $new_fast
     incr links
   }
-  puts [format "clock %s: mean latency %.1f ps after %d balancing buffers" $name $mean $links]
+
+  # The chain scales from FF to SS by about 1.9 and the tree of clk by 1.7,
+  # so whole BUFx4 stages leave one corner up to half a stage off. The last
+  # stage, nearest the pin, is tried in cells of other delays.
+  if {$links > 0} {
+    set last [[ord::get_db_block] findInst [cell_name $stage]]
+    set best [list BUFx4_ASAP7_75t_R $slow $fast [worse_distance $slow $fast]]
+    foreach cell {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R} {
+      $last swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      lassign [clock_offsets $name $targets] try_slow try_fast
+      if {[worse_distance $try_slow $try_fast] < [lindex $best 3]} {
+        set best [list $cell $try_slow $try_fast [worse_distance $try_slow $try_fast]]
+      }
+    }
+    lassign $best cell slow fast
+    $last swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+  }
+  puts [format "clock %s: %.1f ps at SS and %.1f ps at FF from %s's scaled mean after %d balancing buffers" \
+    $name $slow $fast $latest_clock $links]
 }
+puts [format "clock %s: mean latency %.1f ps at SS, %.1f ps at FF" $latest_clock \
+  [mean_clock_arrival $latest_clock slow] [mean_clock_arrival $latest_clock fast]]
 
 repair_timing_helper
 detailed_placement

@@ -139,7 +139,7 @@ set_io_pin_constraint -region left:[expr {round($notch_y - 22.0)}]-[expr {round(
 
 # Miss, control, fill handshake, clocks, resets, the scan enable and the
 # top's own chains share the foot of the channel between partitions 1 and 2,
-# between the fill pins of partition 1 and the scan pins of partition 2.
+# between the ports below the pins of partition 1 and those of partition 2.
 # Both clocks enter side by side at the channel's centre, from where one
 # trunk runs up the channel to the strip and parts there for the hub, the
 # return stage and the four partitions.
@@ -154,9 +154,12 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     set x [expr {[lindex [$iterm getAvgXY] 1] / double($dbu)}]
-    if {$partition == 1 && [string match fill_* $pin]} {
+    if {![string match fill_data* $pin] && ![string match scan_in* $pin] && ![string match scan_out* $pin]} {
+      continue
+    }
+    if {$partition == 1} {
       set foot_west [expr {max($foot_west, $x + 1.0)}]
-    } elseif {$partition == 2 && [string match scan_* $pin]} {
+    } elseif {$partition == 2} {
       set foot_east [expr {min($foot_east, $x - 1.0)}]
     }
   }

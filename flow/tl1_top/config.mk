@@ -49,8 +49,17 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_CTS_TCL = $(flow_root)/flow/scripts/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_root)/flow/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 5
-export SETUP_SLACK_MARGIN = 0
+# Hold is repaired before routing only where it misses by more than 40 ps,
+# and to 5 ps on the routed database, where the wires are known. With a
+# margin of 5 ps at both, the routed top held 8,236 hold buffers (top run
+# 33); with these margins, 4,883 (top run 37).
+export HOLD_SLACK_MARGIN = -40
+export ECO_HOLD_SLACK_MARGIN = 5
+# Setup is repaired to 20 ps, since the aim at sign-off is 2% of the period
+# (22 ps), and sign-off's extraction read the routed top's setup 5 ps higher
+# than the flow's own extraction did (top run 29: +29.7 ps at sign-off
+# against +24.6 ps in the repair stage).
+export SETUP_SLACK_MARGIN = 20
 
 export NUM_CORES = 8
 
