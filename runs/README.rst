@@ -22,6 +22,11 @@ run                             stage reached     WNS        TNS        hold    
 `release_1_0`_ 25              released          +18.3 ps   0          +10.9 ps  521       0      13,957 um2   fdc0991
 `top_11_padding`_ 26           routed, repaired  +16.3 ps   0          +11.1 ps  521       0      not read     fdc0991
 `top_11_padding`_ 27           signed off        +18.3 ps   0          +10.9 ps  521       0      13,957 um2   fdc0991
+`top_12_tree`_ 28               routed, repaired  +16.3 ps   0          +11.1 ps  521       0      not read     fdc0991
+`top_12_tree`_ 29               routed, repaired  +16.3 ps   0          +11.1 ps  521       0      not read     fdc0991
+`release_1_1_candidate`_ 30     routed, repaired  +16.3 ps   0          +11.1 ps  521       0      not read     fdc0991
+`release_1_1_candidate`_ 31     signed off        +18.3 ps   0          +10.9 ps  521       0      13,957 um2   fdc0991
+`release_1_1_candidate`_ 32     release bars      +18.3 ps   0          +10.9 ps  521       0      13,957 um2   fdc0991
 `top_01_place`_                 placement         -170.4 ps  -52.3 ns   +5.6 ps   not run   \-     125,656 um2  \-
 `top_02_place`_                 placement         -65.1 ps   -427 ps    +5.8 ps   3,022     \-     125,634 um2  \-
 `top_03_place`_                 placement         -76.0 ps   -615 ps    +5.9 ps   0         \-     125,604 um2  \-
@@ -49,6 +54,17 @@ run                             stage reached     WNS        TNS        hold    
 `release_1_0`_ 28              released          +26.6 ps   0          +11.6 ps  1         0      132,774 um2  fdc0991
 `top_11_padding`_ 29           routed, repaired  +24.6 ps   0          +12.4 ps  1         4,104  not read     fdc0991
 `top_11_padding`_ 30           signed off        +29.7 ps   0          +11.9 ps  1         0      132,800 um2  fdc0991
+`top_12_tree`_ 31               routed, repaired  +29.8 ps   0          not read  not read  4,104  not read     fdc0991
+`top_12_tree`_ 32               routed, repaired  +11.3 ps   not read   not read  not read  lost   not read     fdc0991
+`top_12_tree`_ 33               routed, repaired  +33.9 ps   0          +11.9 ps  not read  4,104  not read     fdc0991
+`top_12_tree`_ 34               routed, repaired  +37.2 ps   0          +11.6 ps  not read  4,104  not read     fdc0991
+`top_12_tree`_ 35               routed, repaired  +50.0 ps   0          +11.6 ps  not read  4,104  not read     fdc0991
+`top_12_tree`_ 36               routed, repaired  +38.6 ps   0          +11.7 ps  not read  4,104  not read     fdc0991
+`top_12_tree`_ 37               routed, repaired  +45.2 ps   0          +11.2 ps  6         4,104  not read     fdc0991
+`top_12_tree`_ 38               slack check only  +44.1 ps   0          +8.7 ps   6         \-     not read     fdc0991
+`release_1_1_candidate`_ 39     routed, repaired  +45.2 ps   0          +11.2 ps  6         4,104  not read     fdc0991
+`release_1_1_candidate`_ 40     signed off        +44.1 ps   0          +8.7 ps   6         0      132,699 um2  fdc0991
+`release_1_1_candidate`_ 41     cut off           \-         \-         \-        \-        \-     \-           fdc0991
 ==============================  ================  =========  =========  ========  ========  =====  ===========  =======
 
 Rows that share a record are numbered by run. For runs that reached the
@@ -83,3 +99,5 @@ until the first reset.
 .. _top_08_route: top_08_route.rst
 .. _release_1_0: release_1_0.rst
 .. _top_11_padding: top_11_padding.rst
+.. _top_12_tree: top_12_tree.rst
+.. _release_1_1_candidate: release_1_1_candidate.rst
