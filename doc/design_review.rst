@@ -421,3 +421,120 @@ its own from the root.
      - The integration notes require each copy's origin to lie on the
        bump grid, 25 um from the nearest bumps in x and y.
      - Integration notes, supply.
+
+Review of the clock architecture of the release 1.1 candidate
+-------------------------------------------------------------
+
+The clock architecture of the release 1.1 candidate (mirrored western
+partitions, feed chains of BUFx16f, late return registers, early ingress
+entries, the ``ctrl_clk`` trim) was reviewed in the same way, against the
+requirements and the plan alone, by working these cases through it: the tree
+at SS and FF, the port offsets at both corners, ``ctrl_clk`` against ``clk``
+at the pins and across the control crossings, scan shift at 10 ns on the new
+tree, and a reset of each domain in mid-traffic. The cases were worked on
+the layout of the first version of the change (the return stage's BUFx4 and
+the feed chains, with the partitions unmirrored), timed with the flow's own
+extraction; the faults DR34 to DR38 were fixed before the candidate was
+built, and DR39 and DR40 were found on the candidate's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR34
+     - The clock step named each new return-stage clock net after its
+       clock gate, whose name holds brackets
+       (``u_return_stage.g_port[0]...``). The extracted parasitics of the
+       routed top then name nets that the SPEF reader refuses, so neither
+       sign-off's timing nor the flat timing check can read the layout.
+     - serious
+     - The buffers and nets take plain names (``return_clock_late`` and
+       the number that the tool appends).
+     - Sign-off ``slack`` and ``parasitics`` of top sign-off run 40, and own
+       check ``check-flat-timing`` on top run 39, which read that
+       extraction.
+   * - DR35
+     - The step took a partition's offset as the late arrival at its pin
+       plus its view's insertion delay at an ideal edge, while the top's
+       mean is the midpoint of the early and late arrivals and the feed
+       chains give the pin an edge of about 20 ps. The padding then aimed
+       each partition at a different point from the one that the mean
+       and sign-off's flat timing measure.
+     - moderate
+     - The offset takes the midpoint of the early and late arrival at the
+       pin, and the view's clock tree paths interpolated at a 20 ps edge.
+     - Clock tree step of top run 39, which reports every partition's
+       offset at SS and FF, and own check ``check-flat-timing``.
+   * - DR36
+     - Hold was repaired after global routing, against the estimated
+       wires, to 5 ps. On the paths from the partitions' lanes into the
+       return stage it placed 1,966 hold cells that the routed wires did
+       not need.
+     - moderate
+     - Hold is repaired before routing only where it misses by more than
+       40 ps, and to 5 ps on the routed database.
+     - ``scripts/hold_trace.py`` on the repaired netlist of top run 39;
+       sign-off ``slack`` at FF of top sign-off run 40.
+   * - DR37
+     - The clock round on the routed top moves any register that is more
+       than 35 ps after the mean at SS to low-Vt clock cells. The return
+       registers are now late on purpose, up to about +32 ps, so a few ps
+       more would have the round undo part of that offset and speed up the
+       gates' whole branch.
+     - minor
+     - None in the round. Its log counts the registers that it moves, and
+       sign-off's port register skew bounds the rest.
+     - Clock round of top run 39 (no register moved), sign-off ``clocks``
+       of top sign-off run 40.
+   * - DR38
+     - ``ctrl_clk`` was matched to ``clk`` at the step's placement
+       estimate. On the routed layout it came out +30.7 ps at SS and
+       -19.5 ps at FF from ``clk``'s mean, and after the partitions were
+       mirrored, +57.5 ps at SS, because the estimate of ``clk``'s tree of
+       long wires is off by 5 to 9% from one tree to the next while the
+       chain's is off by 1 to 2%. The crossings' hold at FF was
+       +22.6 and +16.5 ps.
+     - moderate
+     - The repair stage trims the chain on the routed and extracted
+       layout, before the hold repair, by faster flavours of the same
+       cells (see the plan, Clock distribution).
+     - Repair stage of top run 39 (its trim line) and sign-off ``slack``
+       and ``crossings`` of top sign-off run 40.
+   * - DR39
+     - The trim measures on the flow's own extraction, which reads
+       ``clk``'s tree 13.3 ps (SS) and 10.9 ps (FF) earlier than sign-off's
+       and ``ctrl_clk``'s chain within 3 ps. Trimmed to +17.8 / -17.8 ps
+       there, ``ctrl_clk`` lies +2.6 / -29.5 ps from ``clk``'s mean at
+       sign-off (top run 37 with sign-off run 38's extraction), so the FF
+       offset is larger than release 1.0's (-21.4 ps in top run 29).
+     - minor
+     - None in the candidate. Hold is repaired after the trim, on the
+       trimmed clocks, and the crossings are timed on the propagated
+       clocks. Striking the trim on sign-off's extraction is the lever.
+     - Sign-off ``slack`` at FF and ``crossings`` of top sign-off run 40.
+   * - DR40
+     - The step pads the partitions against the placement estimate, which
+       reads the top's tree 6.3% high and the partitions' feed chains less.
+       Balanced within -14.5 to +3.9 ps at the step, the partitions' registers
+       lie +3.6 to +22.3 ps after the top's mean at SS on the routed layout
+       (pin arrival with sign-off's extraction plus the view's mean
+       insertion), ``u_bank_group1`` 2.3 ps over the 20 ps aim.
+     - minor
+     - None in the candidate; flat timing across both levels is checked on
+       the layout. The lever is the same as for DR39.
+     - Own check ``check-flat-timing`` on top run 39 and partition run 30.
+
+Cases worked without a fault: the partitions' registers lay within 20 ps of
+the top's mean at both corners; the port registers' worst distance from the
+mean was 32.4 ps against sign-off's bar of 55.6 ps; scan shift at 10 ns
+needs no new hold cells on the new tree, since each chain still runs through
+the flops of one gate before the next; and the reset synchronizers of each
+domain are clocked by their own domain's tree, so a reset in mid-traffic
+sees the same order of release as before. These are covered by sign-off
+``clocks``, own check ``check-scan-shift`` and the bench's ``+test=resets``
+in top sign-off run 40.

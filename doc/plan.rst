@@ -553,41 +553,78 @@ Clock distribution
 
 Both clocks enter on the south edge, side by side at the foot of the channel
 between ``u_bank_group1`` and ``u_bank_group2`` (x = 314.9 um), together
-with the miss, control, fill handshake, reset and scan enable pins. One
-trunk of BUFx12f runs up that channel to the strip, where it parts at
-y = 215.8 um. From there the branch to the top's own tree is about 100 to
-300 um long to the hub and under 100 um to the return stage, and every
-partition clock pin stands on its partition's north edge, 36.8 um inside its
-west edge (x = 41, 199, 357 and 515 um), so the branches to the partitions
-are 274, 116, 42 and 200 um long. From the foot of the channel between
-``u_bank_group0`` and ``u_bank_group1``, where the trial layout had the
-pins, the path to ``u_bank_group3`` was about 590 um. Sharing the trunk keeps
-the part of the tree that the two levels do not share, and the OCV derate
-on it, as short as the strip allows.
+with the miss, control, fill handshake, reset and scan enable pins. The
+tree builder builds ``clk``'s tree from there for the top's registers and
+clock gates, up the channel to the strip and out to the hub, the return
+stage and the ingress queues by the west edge. Every partition clock pin
+stands on its partition's north edge, 36.8 um inside one side edge, and
+``u_bank_group0`` and ``u_bank_group1`` are placed mirrored, so that all
+four pins face the channel of the clock pins (x = 115, 273, 357 and
+515 um). The branches from the foot to the outer partitions' pins are
+429 um long (482 um with all four partitions unmirrored), and those to the
+inner ones 32 to 80 um from a buffer of the top's tree.
 
 =========================================  ==================================================
 part                                       structure
 =========================================  ==================================================
-trunk                                      BUFx12f about every 72 um up the channel
-top's registers and clock gates            tree built from the split, with clock wires
+top's registers and clock gates            tree built by the tree builder, with clock wires
                                            estimated on M5
+return stage                               one BUFx4 in front of each clock gate, so the
+                                           return registers are clocked after the mean
+ingress queue entries                      each entry's clock gate and the buffers below it
+                                           in the low-Vt flavour, so the entry registers
+                                           are clocked before the mean
 tag macros' clock pins                     each on the leaf nearest its pin, behind a buffer
                                            of its own, never on a tree of their own
-partition clock pins                       a branch of BUFx12f every 80 um along the strip
-                                           from the split to 3 um above the pin
+partition clock pins                       each on the latest buffer of the top's tree from
+                                           which a chain of BUFx16f every 120 um still
+                                           reaches it in time; the chain starts with a
+                                           buffer beside its tap
 balance                                    a partition's registers are clocked at its pin's
                                            arrival plus its own mean insertion delay (the
                                            midpoint of the shortest and longest clock tree
-                                           path of its view at that corner)
+                                           path of its view at that corner, read at a
+                                           20 ps edge)
+``ctrl_clk``                               a tree of its own behind a chain of BUFx4 at its
+                                           pin, matched to ``clk`` at the clock tree step
+                                           and trimmed on the routed wires
 =========================================  ==================================================
 
 Where the longest branch clocks its partition's registers more than 10 ps
 after the mean of the top's registers at SS, the top's tree is delayed at
-the split by BUFx4 stages. Each partition that is then more than 10 ps
-early gets BUFx4 stages in front of its pin. Every partition's registers
-must be clocked within 20 ps of the top's mean at SS and at FF, which the
-clock tree step reports at both corners. ``ctrl_clk`` is delayed at its root
-until its mean latency at SS is within 20 ps of that of ``clk``.
+its root by BUFx4 stages. Each partition that is then more than 10 ps early
+gets stages in front of its pin, the first sized to the worse of SS and FF.
+Every partition's registers must be clocked within 20 ps of the top's mean
+at SS and at FF, which the clock tree step reports at both corners.
+
+Port registers. The port budgets count from the mean clock arrival with a
+minimum delay of 0 outside, so a capture register of a request input that
+is clocked at the mean needs its input delayed by the late derate on its
+own clock path at FF, and a launch register of a return output the same
+on its early side. Both have hundreds of ps of setup to spare (budgets of
+500 and 450 ps of 1,111 ps). The return stage's registers are therefore
+clocked one BUFx4 stage after the mean (+21 ps at SS and +12 ps at FF on
+average in top run 37, with sign-off's extraction) and the ingress queue
+entries' registers one cell flavour before it (-26 ps at SS and -6 ps at
+FF), both inside sign-off's port register bar of 5% of the period
+(55.6 ps) from the mean; sign-off measured 32.8 ps (top run 40). An earlier
+ingress tap would leave the bar at SS before it gained much at FF, since
+the tree's cells speed up about 1.7 times from SS to FF.
+
+``ctrl_clk``. The step delays ``ctrl_clk`` at its root by a chain of BUFx4
+until its mean meets that of ``clk``, scaled by what the placement estimate
+reads high for ``clk``'s tree of long wires. That estimate is off by 5 to
+9% from one tree to the next, and the chain's by 1 to 2%, so the repair
+stage trims the chain on the routed and extracted layout, before hold is
+repaired: chain stages take faster flavours of the same cell, one at a
+time, while the worse of the SS and FF offsets falls. A chain of cells on
+short wires speeds up about twice as much from SS to FF as ``clk``'s tree,
+so the trim balances the two corners, at about 18 ps either way on the
+flow's extraction, rather than zeroing either. Sign-off's extraction reads
+``clk``'s tree 11 to 13 ps later than the flow's, so at sign-off
+``ctrl_clk`` lies +2.8 ps at SS and -29.4 ps at FF from ``clk``'s mean
+(top run 40); the crossings between the two clocks are timed on the
+propagated clocks, and pass at sign-off.
 
 Clock gates are placed next to their registers, never near the root. Each
 scan chain runs through the flops of one clock gate before it moves to the
