@@ -91,7 +91,7 @@ eco: $(addprefix eco-,$(LEVELS))
 
 eco-%: gds-%
 	scripts/stage.sh build/$*/eco.stamp $(call results,$*)/6_final.odb $(call flow_inputs,$*) flow/scripts/eco.tcl \
-	  $(wildcard flow/scripts/clock_eco_$*.tcl flow/scripts/clock_trim_$*.tcl) -- \
+	  $(wildcard flow/scripts/clock_eco_$*.tcl flow/scripts/clock_trim_$*.tcl flow/scripts/vt_recover_$*.tcl) -- \
 	  "$(call eco,$*) && $(call publish,$(call results,$*)/7_eco.def,build/$*/final.def) && \
 	  $(call publish,$(call results,$*)/7_eco.gds,build/$*/final.gds)"
 

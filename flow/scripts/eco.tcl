@@ -61,6 +61,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+# a level's own recovery of low-Vt cells, where it has one, before hold
+set recover [file join [file dirname [info script]] vt_recover_[$block getName].tcl]
+if {[file exists $recover]} {
+  source $recover
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Only new and resized cells may move. Every cell that was routed in place is

@@ -20,10 +20,14 @@ if {[llength $partitions] != 4 || [llength $tag_srams] != 8} {
 
 # The four partitions stand in one row along the south edge, 3.84 um above it
 # and about 10 um apart. Origins are multiples of 0.192 um so that the
-# partitions' M4 to M7 tracks fall on the top's. The two western partitions
-# are mirrored, so that every partition's clock pin, 36.8 um inside its west
-# edge, faces the channel at whose foot the clock enters: the longest branch
-# to a partition pin falls from 482 to 429 um.
+# partitions' M4 to M7 tracks fall on the top's. None is mirrored. With the
+# two western partitions mirrored, every partition clock pin faced the
+# channel at whose foot the clock enters, which brought the top's mean clock
+# arrival about 4 ps forward at SS; but the tree builder then made 729 clock
+# buffers against 573 on this floorplan, 115 of them single delay stages
+# against 37, many in that channel beside the clock's root, and the top's IR
+# drop with the partitions' power read 0.95% against 0.78% (top runs 40 and
+# 51).
 set width [expr {[[[lindex $partitions 0] getMaster] getWidth] / double($dbu)}]
 set pitch [on_grid [expr {$width + 10.0}] $grid]
 set south [on_grid 3.84 $grid]
@@ -33,8 +37,7 @@ set die_height [expr {[$die dy] / double($dbu)}]
 set west [on_grid [expr {($die_width - 3 * $pitch - $width) / 2}] $grid]
 foreach inst $partitions {
   regexp {u_bank_group([0-3])} [$inst getName] -> index
-  place_macro -macro_name [$inst getName] -location [list [expr {$west + $index * $pitch}] $south] \
-    -orientation [expr {$index < 2 ? "MY" : "R0"}]
+  place_macro -macro_name [$inst getName] -location [list [expr {$west + $index * $pitch}] $south] -orientation R0
 }
 
 # The tag SRAMs stand in one column in the hub, between the admission queues
