@@ -65,6 +65,22 @@ run                             stage reached     WNS        TNS        hold    
 `release_1_1_candidate`_ 39     routed, repaired  +45.2 ps   0          +11.2 ps  6         4,104  not read     fdc0991
 `release_1_1_candidate`_ 40     signed off        +44.1 ps   0          +8.7 ps   6         0      132,699 um2  fdc0991
 `release_1_1_candidate`_ 41     cut off           \-         \-         \-        \-        \-     \-           fdc0991
+`top_13_recovery`_ 44           routed, repaired  +45.2 ps   0          +11.2 ps  6         4,104  not read     fdc0991
+`top_13_recovery`_ 45           routed, repaired  +25.0 ps   0          +12.4 ps  1         4,104  not read     fdc0991
+`top_13_recovery`_ 46           power and IR      \-         \-         \-        \-        \-     \-           fdc0991
+`top_13_recovery`_ 47           power and IR      \-         \-         \-        \-        \-     \-           fdc0991
+`top_13_recovery`_ 48           routed, repaired  +34.4 ps   0          +9.0 ps   6         4,104  not read     fdc0991
+`top_13_recovery`_ 49           slack check only  +34.4 ps   0          +9.0 ps   \-        \-     not read     fdc0991
+`top_13_recovery`_ 50           routed, repaired  +35.1 ps   0          +8.9 ps   3         4,104  not read     fdc0991
+`top_13_recovery`_ 51           slack, power, IR  +35.1 ps   0          +8.9 ps   \-        \-     not read     fdc0991
+`top_13_recovery`_ 52           routed, repaired  +39.3 ps   0          +8.6 ps   3         4,104  not read     fdc0991
+`top_13_recovery`_ 53           slack check only  +39.3 ps   0          +8.6 ps   \-        \-     not read     fdc0991
+`release_1_1_build`_ 33         routed, repaired  +16.3 ps   0          +11.1 ps  521       0      not read     fdc0991
+`release_1_1_build`_ 34         signed off        +18.3 ps   0          +10.9 ps  521       0      13,957 um2   fdc0991
+`release_1_1_build`_ 35         release bars      +18.3 ps   0          +10.9 ps  521       0      13,957 um2   fdc0991
+`release_1_1_build`_ 54         routed, repaired  +34.5 ps   0          +11.6 ps  3         4,104  not read     fdc0991
+`release_1_1_build`_ 55         signed off        +39.3 ps   0          +8.6 ps   3         0      132,616 um2  fdc0991
+`release_1_1_build`_ 56         release bars      +39.3 ps   0          +8.6 ps   3         0      132,616 um2  fdc0991
 ==============================  ================  =========  =========  ========  ========  =====  ===========  =======
 
 Rows that share a record are numbered by run. For runs that reached the
@@ -101,3 +117,5 @@ until the first reset.
 .. _top_11_padding: top_11_padding.rst
 .. _top_12_tree: top_12_tree.rst
 .. _release_1_1_candidate: release_1_1_candidate.rst
+.. _top_13_recovery: top_13_recovery.rst
+.. _release_1_1_build: release_1_1_build.rst
