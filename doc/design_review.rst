@@ -538,3 +538,118 @@ domain are clocked by their own domain's tree, so a reset in mid-traffic
 sees the same order of release as before. These are covered by sign-off
 ``clocks``, own check ``check-scan-shift`` and the bench's ``+test=resets``
 in top sign-off run 40.
+
+Review of the release 1.1 changes
+---------------------------------
+
+Release 1.1 keeps the candidate's clock structure with the partitions
+unmirrored again and adds a recovery of low-Vt cells to the top's repair
+stage. One reviewer, given only the requirements and the plan, worked the
+same cases through it: the tree at SS and FF, the port offsets at both
+corners, ``ctrl_clk`` against ``clk`` at the pins and across the control
+crossings, scan shift at 10 ns, a reset of each domain in mid-traffic, and
+the low-Vt recovery against hold, crossings, the clock network and the
+partition boundary. The plan's wording faults of DR47 were fixed; the
+others are covered by the release build (partition runs 33 to 35, top runs
+54 to 56) and left as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR41
+     - Root stages and pads are chosen on the SS offset, in BUFx4 steps
+       of about 21 ps at SS and 12 ps at FF, and a pad's size only on the
+       worse corner. A branch whose lateness is wire, which does not
+       speed up at FF, can be balanced at SS and miss at FF:
+       ``u_bank_group0``'s unpadded chain of 482 um leaves its registers
+       +6.7 ps from the top's mean at SS and +22.5 ps at FF at the step.
+     - moderate
+     - None in release 1.1. The lever is to choose stages on the worse
+       corner and to mix added stages with flavour changes, whose SS to
+       FF ratios differ.
+     - Clock tree step of top run 54; the partitions' offsets on the
+       routed layout in the record of the release build; own check
+       ``check-flat-timing``.
+   * - DR42
+     - The 20 ps aim for the partitions is reported only at the clock tree
+       step, on the placement estimate, which reads the top's tree 5 to
+       9% off from one tree to the next.
+     - minor
+     - The record of the release build gives each partition's offset at SS and FF on
+       sign-off's extraction (pin arrival plus the view's insertion).
+     - The record of the release build, from top sign-off run 55's
+       parasitics.
+   * - DR43
+     - The partition ports have maximum budgets only. A partition clocked
+       up to 20 ps from the top's mean needs hold delay on its short
+       ``fill_data`` and ``scan_in`` nets, which the top must place in the
+       3.84 um margin under it, and a port register inside a partition may
+       lie its own skew plus the partition's offset from the top's mean.
+     - minor
+     - None. The top repairs those nets (55 hold cells on
+       ``u_bank_group0``'s ``fill_data``, 5 on the other three), and the
+       partition's port register skew (13.5 ps) plus its offset stays
+       inside the bar of 55.6 ps.
+     - Sign-off ``slack`` of top run 55 and partition run 34,
+       ``clocks`` of partition run 34, own check ``check-flat-timing``.
+   * - DR44
+     - The late return registers also capture the short lane paths of
+       ``u_bank_group2`` and ``u_bank_group3``, which gain no setup from
+       the late clock but need more hold delay.
+     - minor
+     - None. 412 hold cells sit on paths into the return stage (844 in
+       the candidate, 2,533 on the return outputs in release 1.0).
+     - ``scripts/hold_trace.py`` on top run 54.
+   * - DR45
+     - Hold is repaired to 5 ps on the flow's own extraction, which reads
+       ``clk``'s tree 11 to 13 ps earlier than sign-off's, so a crossing
+       repaired to 5 ps there could miss at sign-off.
+     - minor
+     - None in the flow: sign-off's hold at SS and FF in both modes is
+       the check. The repair stage can also run on sign-off's own
+       parasitics (a round started from the last sign-off run).
+     - Sign-off ``slack`` and ``crossings`` of top run 55.
+   * - DR46
+     - The plan sets no bar on ``ctrl_clk``'s offset from ``clk`` inside
+       the block; it is about -29 ps at FF at sign-off.
+     - minor
+     - None. The crossings are timed on the propagated clocks with 55 ps
+       of setup and 33 ps of hold uncertainty.
+     - Sign-off ``slack`` and ``crossings`` of top run 55.
+   * - DR47
+     - The plan said that the SDC "adds" 25 ps between the clocks
+       without the values, gave the port register bar as 55 ps in one
+       place, gave the branch lengths without saying how they were
+       measured, named the clock round without defining it, and did not
+       say that hold repair covers the shift paths.
+     - minor
+     - The plan gives 55 and 33 ps, 55.6 ps, the lengths along the feed
+       chains from their taps, the clock round's action, and that the
+       flow's constraints leave ``scan_en`` free.
+     - Reading of the plan, Clocks and Clock distribution.
+   * - DR48
+     - The low-Vt recovery keeps 40 ps of setup as the flow reads it
+       through the partition's views, before hold is repaired. Hold cells
+       and sign-off's extraction then take some of it, and a top-side
+       path into a partition can grow past its share of a boundary
+       budget while the whole path still meets the period.
+     - minor
+     - None. Sign-off's setup and the flat timing across both levels
+       after the whole repair stage are the checks; a changed partition
+       is signed off again at the top (sign-off ``levels``).
+     - Sign-off ``slack`` of top run 55 and own check
+       ``check-flat-timing``.
+
+Cases worked without a fault: scan shift at 10 ns needs no lockup latch,
+since every chain stays on one clock and the new offsets put at most about
+33 ps of skew on a link, which hold repair covers in the shift mode; a
+reset of either domain in mid-traffic releases in the same clock-edge order
+as before, since no offset approaches a period; the recovery cannot slow a
+clock path, because cells that drive a clock net are left out; and no
+multicycle path or exception depends on a swapped cell.

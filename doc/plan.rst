@@ -198,8 +198,9 @@ Setup is timed at SS (0.63 V, 100 C) with maximum RC and hold at FF
 Clock uncertainty is 30 ps for setup and 8 ps for hold. ``ctrl_clk`` is
 created as its own clock with the same origin as ``clk``, and the crossings
 between the two are timed as synchronous paths with one core period. The SDC
-adds 25 ps of uncertainty between the two clocks in both directions, which
-covers the offset that the integration notes allow at the pins.
+sets 55 ps of setup and 33 ps of hold uncertainty between the two clocks in
+both directions: each clock's own 30 and 8 ps and 25 ps for the offset that
+the integration notes allow at the pins.
 
 ``rst_n`` resets the core domain and ``ctrl_rst_n`` the control domain. Both
 are active low and asynchronous at the pin, and each is synchronized on its
@@ -375,7 +376,7 @@ Budgets
 Port budgets are the time that the logic outside a level takes of the
 period. They count from the mean clock arrival at the level's registers, so
 insertion delay is not charged against them. Every register on a port path
-must be clocked within 55 ps (5% of the core period) of that mean at every
+must be clocked within 55.6 ps (5% of the core period) of that mean at every
 corner, so port registers hang on the balanced tree and never on an early
 tap.
 
@@ -451,6 +452,20 @@ Cells may come from the RVT, LVT and SLVT libraries of ASAP7. SLVT cells
 must make up at most 35% of the cells of each level's final netlist, and of
 the block as a whole with its four partitions. The share is counted by
 instance on the final netlists.
+
+Synthesis maps with all three flavours, and the setup repair swaps cells to
+SLVT on its way to its margin. At the top, the repair stage then gives each
+SLVT cell outside the clock network its LVT twin (the same footprint and
+pins) wherever the worst setup slack through the cell at SS, timed on the
+routed wires after the ``ctrl_clk`` trim and the setup repair, stays at
+least 40 ps, most slack first and timed again after each swap, before hold
+is repaired. Cells that drive a clock net (clock gates and clock buffers)
+are left as they are, so the low-Vt cells of the ingress entries' clock,
+of the ``ctrl_clk`` trim and of the clock round (which moves registers
+more than 35 ps after the mean at SS onto low-Vt clock cells) keep their
+flavour. The flow's constraints leave ``scan_en`` free, so each hold
+repair covers the shift paths together with the functional ones, and
+sign-off times both modes.
 
 Cell estimates
 --------------
@@ -557,12 +572,18 @@ with the miss, control, fill handshake, reset and scan enable pins. The
 tree builder builds ``clk``'s tree from there for the top's registers and
 clock gates, up the channel to the strip and out to the hub, the return
 stage and the ingress queues by the west edge. Every partition clock pin
-stands on its partition's north edge, 36.8 um inside one side edge, and
-``u_bank_group0`` and ``u_bank_group1`` are placed mirrored, so that all
-four pins face the channel of the clock pins (x = 115, 273, 357 and
-515 um). The branches from the foot to the outer partitions' pins are
-429 um long (482 um with all four partitions unmirrored), and those to the
-inner ones 32 to 80 um from a buffer of the top's tree.
+stands on its partition's north edge, 36.8 um inside its west edge
+(x = 41, 199, 357 and 515 um); no partition is mirrored. Measured along the
+feed chain from its tap, ``u_bank_group0``'s pin lies 482 um from the clock
+pin's own net and ``u_bank_group3``'s 429 um, while ``u_bank_group1`` and
+``u_bank_group2`` hang 67 and 163 um from buffers of the second and first
+level of the top's tree (clock tree step of top run 50). Mirroring the two western partitions, so
+that all four pins face the channel of the clock pins, shortens the longest
+branch to 429 um and brought the top's mean clock arrival about 4 ps
+forward at SS, but the tree builder then put chains of delay buffers beside
+the clock's root (729 clock buffers against 573) and the top's IR drop with
+the partitions' power rose from 0.78% to 0.95%; the release 1.1 candidate
+had it, and release 1.1 does not.
 
 =========================================  ==================================================
 part                                       structure
@@ -603,11 +624,11 @@ is clocked at the mean needs its input delayed by the late derate on its
 own clock path at FF, and a launch register of a return output the same
 on its early side. Both have hundreds of ps of setup to spare (budgets of
 500 and 450 ps of 1,111 ps). The return stage's registers are therefore
-clocked one BUFx4 stage after the mean (+21 ps at SS and +12 ps at FF on
-average in top run 37, with sign-off's extraction) and the ingress queue
-entries' registers one cell flavour before it (-26 ps at SS and -6 ps at
-FF), both inside sign-off's port register bar of 5% of the period
-(55.6 ps) from the mean; sign-off measured 32.8 ps (top run 40). An earlier
+clocked one BUFx4 stage after the mean (+23.7 ps at SS and +3.5 ps at FF
+on average in top run 54, with sign-off's extraction) and the ingress queue
+entries' registers one cell flavour before it (-24.6 ps at SS and -3.4 ps
+at FF), both inside sign-off's port register bar of 5% of the period
+(55.6 ps) from the mean; sign-off measured 35.4 ps (top run 55). An earlier
 ingress tap would leave the bar at SS before it gained much at FF, since
 the tree's cells speed up about 1.7 times from SS to FF.
 
@@ -622,8 +643,8 @@ short wires speeds up about twice as much from SS to FF as ``clk``'s tree,
 so the trim balances the two corners, at about 18 ps either way on the
 flow's extraction, rather than zeroing either. Sign-off's extraction reads
 ``clk``'s tree 11 to 13 ps later than the flow's, so at sign-off
-``ctrl_clk`` lies +2.8 ps at SS and -29.4 ps at FF from ``clk``'s mean
-(top run 40); the crossings between the two clocks are timed on the
+``ctrl_clk`` lies +2.9 ps at SS and -34.3 ps at FF from ``clk``'s mean
+(top run 55); the crossings between the two clocks are timed on the
 propagated clocks, and pass at sign-off.
 
 Clock gates are placed next to their registers, never near the root. Each
