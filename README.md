@@ -188,4 +188,6 @@ of top run 29.
 A clean clone of `fea21c0` (the candidate's flow) passed the same six
 steps in 708 s, beside the candidate's clean build and partition sign-off.
 A clean clone of `71c9905` (the flow of the release 1.1 build) passed the
-same six steps in 370 s, beside the dev layouts' checks.
+same six steps in 370 s, beside the dev layouts' checks. A clean clone of
+`4b65af8` (that flow with its records and the open item in `tb/pending`)
+passed them in 410 s.
