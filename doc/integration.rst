@@ -276,3 +276,12 @@ These are open on the layouts that the tables name:
   of the signal nets. Via pads are taken at the layer's least width, and
   the cells' and supply shapes are not compared, since the blockage covers
   every layer but at the pins.
+* The SS Liberty view asks 5.1 ps more hold at ``req_valid[3]`` for a
+  falling input than the routed block needs (398.69 against 393.60 ps),
+  one of 7,472 port slacks and the only one beyond the read-back's 5 ps.
+  The model writer computes one cell arc on that port's three worst paths
+  (B2 to Y of an ``AO32x1_ASAP7_75t_SL``, falling) faster than the timer's
+  fastest conditional table of that arc; with those arcs held at the
+  timer's delays the view equals the block. The error is on the safe side:
+  a chip that meets the view's hold at that port meets the block's. The TT
+  and FF views are within 1.3 and 0.8 ps everywhere.

@@ -456,9 +456,9 @@ instance on the final netlists.
 Synthesis maps with all three flavours, and the setup repair swaps cells to
 SLVT on its way to its margin. At the top, the repair stage then gives each
 SLVT cell outside the clock network its LVT twin (the same footprint and
-pins) wherever the worst setup slack through the cell at SS, timed on the
-routed wires after the ``ctrl_clk`` trim and the setup repair, stays at
-least 40 ps, most slack first and timed again after each swap, before hold
+pins) wherever the worst setup slack through the cell, over the SS and FF
+corners that the repair stage loads (SS binds), timed on the routed wires
+after the ``ctrl_clk`` trim and the setup repair, stays at least 40 ps, most slack first and timed again after each swap, before hold
 is repaired. Cells that drive a clock net (clock gates and clock buffers)
 are left as they are, so the low-Vt cells of the ingress entries' clock,
 of the ``ctrl_clk`` trim and of the clock round (which moves registers

@@ -81,6 +81,12 @@ run                             stage reached     WNS        TNS        hold    
 `release_1_1_build`_ 54         routed, repaired  +34.5 ps   0          +11.6 ps  3         4,104  not read     fdc0991
 `release_1_1_build`_ 55         signed off        +39.3 ps   0          +8.6 ps   3         0      132,616 um2  fdc0991
 `release_1_1_build`_ 56         release bars      +39.3 ps   0          +8.6 ps   3         0      132,616 um2  fdc0991
+`release_1_1`_ 36               routed, repaired  +16.3 ps   0          +11.1 ps  521       0      not read     fdc0991
+`release_1_1`_ 37               signed off        +18.3 ps   0          +10.9 ps  521       0      13,957 um2   fdc0991
+`release_1_1`_ 38               release bars      +18.3 ps   0          +10.9 ps  521       0      13,957 um2   fdc0991
+`release_1_1`_ 57               routed, repaired  +34.5 ps   0          +11.6 ps  3         4,104  not read     fdc0991
+`release_1_1`_ 58               signed off        +39.3 ps   0          +8.6 ps   3         0      132,616 um2  fdc0991
+`release_1_1`_ 59               release bars      +39.3 ps   0          +8.6 ps   3         0      132,616 um2  fdc0991
 ==============================  ================  =========  =========  ========  ========  =====  ===========  =======
 
 Rows that share a record are numbered by run. For runs that reached the
@@ -119,3 +125,4 @@ until the first reset.
 .. _release_1_1_candidate: release_1_1_candidate.rst
 .. _top_13_recovery: top_13_recovery.rst
 .. _release_1_1_build: release_1_1_build.rst
+.. _release_1_1: release_1_1.rst

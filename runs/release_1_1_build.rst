@@ -176,12 +176,51 @@ database and parasitics, in a session that also timed those paths, gave the
 same table, so the difference is the model writer's. With the timing
 derates set to 1 in that session, the block's worst paths need 359.47 ps
 (rising) and 359.33 ps (falling) and the model gives 359.47 and 362.33 ps,
-so the derates scale the difference but do not make it; its cause was not
-found. The model asks
+so the derates scale the difference but do not make it. The model asks
 for 5.1 ps more hold time at that input than the block needs, at SS; the
 FF model, on which hold binds, is within 0.8 ps everywhere. The miss
 stands in ``tb/pending``. ``make handoff-docs`` ran all the same and wrote
 the generated tables from this build.
+
+The cause of the SS model's miss
+--------------------------------
+
+Found after the build, on its own files (top run 54's repaired database
+and sign-off run 55's SS parasitics), in sessions of the layout tool at SS
+with the constraints that the model is written from and the derates taken
+off (``unset_timing_derate``; so these figures differ from the derate-1
+session above, which left the SRAM's own derate in):
+
+1. Worst falling-input hold paths of ``req_valid[3]`` on the block, and
+   the model's requirement: 359.33 ps against 364.68 ps. The three worst
+   endpoints (``u_admit.replay_multi`` 359.33 ps, ``u_admit.replay_port[0]``
+   355.87 ps, ``u_admit.replay_port[1]`` 355.81 ps) each end in an
+   ``AO32x1_ASAP7_75t_SL`` entered at B2, after a shared path from the port.
+2. Disabling the hold check of one endpoint after another
+   (``set_disable_timing -from CLK -to D``), with the derates on: the model
+   followed the block's next endpoint, 5.08 ps above it, until the third
+   of those three was off; from the fourth endpoint on
+   (``u_admit.starve_count[1]``, which leaves the shared path before the
+   AO32x1) the model equalled the block to 0.01 ps for nine more
+   endpoints. A false path (``set_false_path -hold -to``) changed nothing
+   in the model, so the writer does not read timing exceptions.
+3. Holding arcs of the worst path at the timer's own delays
+   (``set_annotated_delay``, with the net after each): the last three cells
+   together, the AO32x1 alone, brought the model to the block's 359.33 ps;
+   the AO21x2 alone or the NOR2x1 alone left it at 364.68 ps.
+4. The timer's delay calculation of that arc (``report_dcalc``) lists
+   seven conditional tables for B2 falling to Y falling, from 18.50 to
+   26.84 ps at the arc's input slew of 14.96 ps and effective load of
+   0.46 fF; the timer takes the fastest, 18.50 ps. The model implies about
+   13.2 ps, below all seven.
+
+The probe ``tools/model_probe.tcl`` repeats steps 1 and 3 for the three
+worst paths (its output is in the tool notes): block 359.33 ps, model
+364.68 ps before, and 359.33 ps for both with the three AO32x1 arcs held.
+The model is pessimistic by this much at this port: it asks for more hold
+than the routed block needs. The writer belongs to the layout tool and is
+not changed here; the read-back keeps its tolerance, and the miss stays in
+``tb/pending`` with this cause.
 
 Pictures
 --------

@@ -9,7 +9,7 @@ is accepted, ten at most. Misses leave on a 32-bit request port and fills
 return on a 512-bit credit port. A 32-bit AXI4-Lite port on the half-rate
 control clock carries port enables, invalidate and counters.
 
-![top level of the release 1.1 build (commit 71c9905) after routing](runs/release_1_1_build_top.png)
+![top level of release 1.1 (commit 164ca55) after routing](runs/release_1_1_build_top.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and
 registers in [doc/interface.rst](doc/interface.rst), the units in
@@ -24,25 +24,25 @@ changes followed, each with its reason in its commit (the fill beat
 register's clock gate, `0fe0600`, and an assertion in the miss table,
 `fdc0991`).
 
-**Status.** Release 1.0 is commit `4bde52d` (record
-[runs/release_1_0.rst](runs/release_1_0.rst)); it stays buildable: in a
-clean clone, `git checkout 4bde52d`, then `make signoff` with an empty build
-folder (about 2.5 hours on 15 cores). The main branch builds commit
-`71c9905`, whose release build is signed off but **not declared release
-1.1**. On a clean clone of it, with an empty build folder, `make signoff`
-built both levels to GDS (partition run 33, top run 54), signed off the
-partition (sign-off run 34, SIGNOFF PASS, 27 passed) and then the top
-(sign-off run 55, SIGNOFF PASS, 28 passed; in both runs `lock` had no
-locked copy beside the clone to compare, and `signoff lock` there passed),
-and the project's own checks passed (9 of 9). `signoff run --release` then
-passed at both levels (partition run 35, 29 passed; top run 56,
-30 passed). `make handoff` built the 22 hand-off views and read
-them back: the SS Liberty model of the top misses the 5 ps tolerance on
-one of 7,472 port slacks (a hold requirement of `req_valid[3]`, 5.1 ps
-pessimistic), which stands in [tb/pending](tb/pending), the one list of
-open items. With that miss, and with three figures a fraction of a point
-worse than in release 1.0 (below), the build is not declared a release.
-The record is [runs/release_1_1_build.rst](runs/release_1_1_build.rst).
+**Status.** Release 1.1 is commit `164ca55` (record
+[runs/release_1_1.rst](runs/release_1_1.rst)). On a clean clone of it,
+with an empty build folder and an empty HOME, `make signoff` built both
+levels to GDS (partition run 36, top run 57), signed off the partition
+(sign-off run 37, SIGNOFF PASS, 28 passed) and then the top (sign-off
+run 58, SIGNOFF PASS, 29 passed), and the project's own checks passed
+(9 of 9); `signoff run --release` passed at both levels (partition run 38,
+top run 59); `make handoff` built the 22 hand-off views, and its read-back
+passed every check but one port slack of the SS Liberty model (below).
+Both levels' layouts are byte for byte those of the earlier release build
+of `71c9905` ([runs/release_1_1_build.rst](runs/release_1_1_build.rst)),
+whose figures the table gives. The aims of the release that are missed
+after the attempts that the records describe (the top's mean clock
+arrival, hold buffers, placed cells, the clock network's power) and three
+figures a fraction of a point behind release 1.0's margin stand under the
+open items below, each with its best figure and cause. Release 1.0 is commit `4bde52d` (record
+[runs/release_1_0.rst](runs/release_1_0.rst)) and stays buildable: in a
+clean clone, `git checkout 4bde52d`, then `make signoff` with an empty
+build folder (about 2.5 hours on 15 cores).
 
 **Since release 1.0.** Commit `2b8d5d6` padded the partition clock pins
 that hang on the top's tree first ([runs/top_11_padding.rst](runs/top_11_padding.rst)).
@@ -71,16 +71,19 @@ full load against 4.93, 2.20 mW idle against 2.15).
 
 ## Targets and measured results
 
-The first column comes from the release build of commit `71c9905`:
-partition run 33 with sign-off run 34, top run 54 with sign-off run 55, and
-the project's own checks that `make signoff` ran on those layouts; a run
-named there is of that build. The second column is release 1.0's, from the
+The first column is release 1.1's. Its layouts are byte for byte those of
+the release build of commit `71c9905`, and the figures come from that
+build: partition run 33 with sign-off run 34, top run 54 with sign-off
+run 55, and the project's own checks that `make signoff` ran on those
+layouts; a run named there is of that build. The build of `164ca55`
+(partition run 36 with sign-off run 37, top run 57 with sign-off run 58)
+gave the same verdicts and figures (see its record). The second column is release 1.0's, from the
 release build of commit `4bde52d`: partition run 23 with sign-off run 24,
 top run 26 with sign-off run 27, and the own checks on those layouts; "the
 same" means the same figure as in the first column. Power and IR figures
 rest on the stated SRAM power and are estimates.
 
-| target | limit | build of `71c9905` (not released) | release 1.0, `4bde52d` | source |
+| target | limit | release 1.1, `164ca55` | release 1.0, `4bde52d` | source |
 |---|---|---|---|---|
 | sustained hit rate | 1.0 quad per cycle | 1.000 (partition run 34) | the same | partition sign-off, `bench` |
 | quads presented per cycle while slots drain | 4 | 4 (run 34) | the same | `bench` |
@@ -107,22 +110,34 @@ rest on the stated SRAM power and are estimates.
 | channels between partitions | at most 12 um | 9.98 um | the same | own check `check-utilization` |
 | scan chains | 6 in each partition, 16 at the top | every scan flop on a chain, shift passes; partition 448 to 449 flops, top 63 to 658 | the same | own check `check-scan-shift` |
 | control outputs after reset, four states | none unknown | none unknown | the same | own check `check-four-state` on the RTL |
-| hand-off views, read back and held against the routed block | every view reads; models within 5 ps | 22 views; FAIL: the SS model 5.1 ps from the block on one of 7,472 port slacks, TT and FF within 1.3 and 0.8 ps | 22 views, PASS; largest difference 2.2 ps (SS) | `make handoff` on the release build |
+| hand-off views, read back and held against the routed block | every view reads; models within 5 ps | 22 views; FAIL: the SS model asks 5.1 ps more hold than the block at one of 7,472 port slacks (`req_valid[3]`, falling; the model writer's delay of one cell arc, see the open items), TT and FF within 1.3 and 0.8 ps | 22 views, PASS; largest difference 2.2 ps (SS) | `make handoff` on the release build |
 | clock insertion of the Liberty view, min to max | none (integration notes) | SS 440 to 625 ps, TT 336 to 457 ps, FF 273 to 361 ps | SS 412 to 626 ps, TT 307 to 454 ps, FF 245 to 356 ps | hand-off views, integration notes |
 | hold buffers | fewer than 3,000 at the top (aim; 5,000 for release 1.0) | top 4,743, partition 670 (runs 54, 33) | top 7,482, partition 670 | `scripts/hold_trace.py` |
 | cells, partition | 48,000 locked (24,000 planned) | 13,757 synthesized, 16,873 placed (run 34) | the same | `size` and `placement` |
 | cells, top's own logic | 32,000 locked (16,000 to 22,000 planned) | 38,414 synthesized, 60,265 placed (run 55) | 38,414 synthesized, 62,506 placed | `size` and `placement` |
 
 Open items (aims that are missed; every limit of the specification is met):
-- Release 1.1 is not declared. The hand-off read-back of the build of
-  `71c9905` misses on one port slack at SS (see [tb/pending](tb/pending)):
-  the model writer gives `req_valid[3]` a hold requirement for a falling
-  input 5.1 ps above the block's own (398.69 against 393.60 ps), while the
-  rising one is exact; the cause inside the writer was not found. Three
-  figures also sit a little worse than in release 1.0: the idle and
-  quarter-load ratios (12.6% and 35.3% against 12.5% and 35.1%, with the
-  same idle power and less quarter-load power) and the VSS drop at 1.25
-  times with the levels added (1.42% against 1.41%, an estimate).
+- The hand-off read-back misses on one port slack at SS (listed in
+  [tb/pending](tb/pending)): the SS Liberty model gives `req_valid[3]` a
+  hold requirement for a falling input 5.1 ps above the routed block's own
+  (398.69 against 393.60 ps), over the read-back's 5 ps; the rising one is
+  exact, and the TT and FF models are within 1.3 and 0.8 ps everywhere.
+  The cause lies in the model writer of the layout tool: it computes the
+  falling B2-to-Y arc of an `AO32x1_ASAP7_75t_SL`, the last cell before
+  that port's three worst endpoints, about 5.35 ps faster than the fastest
+  of that arc's seven conditional tables, which the timer takes; with those
+  arcs held at the timer's delays the model equals the block (the probe in
+  [tools/](tools/README.rst) and the build's record). The error is on the
+  safe side for the chip, and the tolerance is kept.
+- Three figures sit a fraction of a point behind release 1.0's margin. The
+  idle and quarter-load ratios are 12.6% and 35.3% against 12.5% and
+  35.1%: idle power is the same 2.88 mW and quarter load fell from 8.12 to
+  8.07 mW, but full load fell further, from 23.12 to 22.89 mW, mostly with
+  2,739 fewer hold buffers (see the power report). The VSS drop at 1.25
+  times with the levels added is 1.42% against 1.41% (an estimate, limit
+  3%): the top's own worst VSS drop at that power rose from 0.96% to 0.97%
+  and the partition's part is the same; the cause of that 0.01 point was
+  not analysed.
 - The clock network's power is not recovered: 4.89, 2.99 and 2.20 mW at
   full, quarter and idle load against 4.93, 2.97 and 2.15 mW. The shorter
   tree saved no buffers: the tree builder still makes about 570 of them,
