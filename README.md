@@ -39,8 +39,9 @@ whose figures the table gives. The aims of the release that are missed
 after the attempts that the records describe (the top's mean clock
 arrival, hold buffers, placed cells, the clock network's power) and three
 figures a fraction of a point behind release 1.0's margin stand under the
-open items below, each with its best figure and cause. Release 1.0 is commit `4bde52d` (record
-[runs/release_1_0.rst](runs/release_1_0.rst)) and stays buildable: in a
+open items below, each with its best figure and cause. Release 1.0 is
+commit `4bde52d` (record [runs/release_1_0.rst](runs/release_1_0.rst))
+and stays buildable: in a
 clean clone, `git checkout 4bde52d`, then `make signoff` with an empty
 build folder (about 2.5 hours on 15 cores).
 
@@ -77,8 +78,8 @@ build: partition run 33 with sign-off run 34, top run 54 with sign-off
 run 55, and the project's own checks that `make signoff` ran on those
 layouts; a run named there is of that build. The build of `164ca55`
 (partition run 36 with sign-off run 37, top run 57 with sign-off run 58)
-gave the same verdicts and figures (see its record). The second column is release 1.0's, from the
-release build of commit `4bde52d`: partition run 23 with sign-off run 24,
+gave the same verdicts and figures (see its record). The second column is
+release 1.0's, from the release build of commit `4bde52d`: partition run 23 with sign-off run 24,
 top run 26 with sign-off run 27, and the own checks on those layouts; "the
 same" means the same figure as in the first column. Power and IR figures
 rest on the stated SRAM power and are estimates.
@@ -205,4 +206,5 @@ steps in 708 s, beside the candidate's clean build and partition sign-off.
 A clean clone of `71c9905` (the flow of the release 1.1 build) passed the
 same six steps in 370 s, beside the dev layouts' checks. A clean clone of
 `4b65af8` (that flow with its records and the open item in `tb/pending`)
-passed them in 410 s.
+passed them in 410 s, and a clean clone of `1cc9fce` (release 1.1 and its
+records) in 406 s on an otherwise idle machine.
