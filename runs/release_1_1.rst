@@ -7,9 +7,10 @@ of commit ``71c9905``, whose release build is recorded in
 documents, the probe of the timing model writer in ``tools/`` and the
 cause of the hand-off read-back's one miss in ``tb/pending``. This build
 repeats that one from a clean clone of ``164ca55`` and gives the same
-layouts, verdicts and figures, so the README's table and the generated
-tables of the power, IR and integration documents, which come from the
-build of ``71c9905``, stand for release 1.1.
+layouts, verdicts and figures, so the README's table, which names the
+runs of the build of ``71c9905``, stands for release 1.1. The generated
+tables of the power, IR and integration documents were written again from
+this build and name its runs.
 
 Everything below was run on a clean clone of ``164ca55``, with an empty
 build folder and an empty HOME, on a machine with 15 cores and 47 GB, with
