@@ -34,6 +34,12 @@ proc constrain_ports {ports} {
       set_output_delay 0 -clock [get_clocks $clock] [get_ports $port]
     }
   }
+  foreach clock [all_clocks] {
+    set_clock_uncertainty 0 $clock
+    foreach other [all_clocks] {
+      set_clock_uncertainty -from $clock -to $other 0
+    }
+  }
 }
 
 # worst setup and hold slack of the paths from or to each port

@@ -27,10 +27,4 @@ close $clocks
 
 set ports [port_clocks]
 constrain_ports $ports
-foreach clock [all_clocks] {
-  set_clock_uncertainty 0 $clock
-  foreach other [all_clocks] {
-    set_clock_uncertainty -from $clock -to $other 0
-  }
-}
 port_slacks $ports $::env(HANDOFF_OUT)/${name}_${corner}_block_ports.tsv
