@@ -22,12 +22,6 @@ unset_timing_derate
 set port [get_ports $::env(PROBE_PORT)]
 set ports [port_clocks]
 constrain_ports $ports
-foreach clock [all_clocks] {
-  set_clock_uncertainty 0 $clock
-  foreach other [all_clocks] {
-    set_clock_uncertainty -from $clock -to $other 0
-  }
-}
 
 # the model's hold requirement for a falling input at zero slews: the first
 # value of the fall constraint of the port's hold arc
