@@ -207,4 +207,6 @@ A clean clone of `71c9905` (the flow of the release 1.1 build) passed the
 same six steps in 370 s, beside the dev layouts' checks. A clean clone of
 `4b65af8` (that flow with its records and the open item in `tb/pending`)
 passed them in 410 s, and a clean clone of `1cc9fce` (release 1.1 and its
-records) in 406 s on an otherwise idle machine.
+records) in 406 s on an otherwise idle machine. A clean clone of
+`86133c2` (release 1.1 with its records and the hand-off read-back's
+last script changes) passed them in 587 s on an otherwise idle machine.
