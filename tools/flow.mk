@@ -7,6 +7,10 @@ PNR_EXE := /usr/local/bin/laypnr
 synthesize = FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl $(1) build/$(1)/synth.v build/$(1)/synth \
   constraints/$(1).sdc '$(blackbox_$(1))' $(rtl_$(1)) > build/$(1)/synth.log 2>&1
 
+# synthesize_design TOP FOLDER SDC BLACKBOXES FILES: RTL to FOLDER/synth.v, for a variant of a level
+synthesize_design = FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl $(1) $(2)/synth.v $(2)/synth \
+  $(3) '$(4)' $(5) > $(2)/synth.log 2>&1
+
 # run_flow LEVEL STEPS: stages of the OpenROAD flow scripts on the synthesized netlist
 run_flow = FLOW_HOME=$(FLOW_HOME) PNR_EXE=$(PNR_EXE) DONT_USE='$(DONT_USE)' tools/run_flow.sh $(1) $(2)
 
@@ -46,3 +50,6 @@ report_congestion = mkdir -p build/$(1)/reports/$(2) && rm -f build/$(1)/reports
 
 # eco LEVEL: repair on the final database, then its DEF and GDS (7_eco)
 eco = FLOW_HOME=$(FLOW_HOME) PNR_EXE=$(PNR_EXE) DONT_USE='$(DONT_USE)' tools/run_eco.sh $(1)
+
+# function_eco CONE OUT: the top's repaired routed database takes on new register cones (8_function_eco), copied to OUT
+function_eco = FLOW_HOME=$(FLOW_HOME) PNR_EXE=$(PNR_EXE) DONT_USE='$(DONT_USE)' tools/run_function_eco.sh $(1) $(2)
