@@ -2,6 +2,7 @@ include tools/*.mk
 include scripts/ci.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
+-include scripts/eco.mk
 
 LEVELS := tl1_bank_group tl1_top
 
