@@ -1,7 +1,8 @@
 #!/bin/sh
-# usage: simulate.sh FILE_LIST LOG VCD|- PLUSARGS...
+# usage: [SIM_TOP=MODULE] simulate.sh FILE_LIST LOG VCD|- PLUSARGS...
 # Runs the testbench in Poppy, in four states, and writes each error that
-# the simulator reports to LOG.errors as "TIME_PS SCOPE MESSAGE".
+# the simulator reports to LOG.errors as "TIME_PS SCOPE MESSAGE". The top
+# is tl1_tb unless SIM_TOP names another.
 file_list=$1
 log=$2
 vcd=$3
@@ -13,7 +14,7 @@ if [ "$vcd" != "-" ]; then
   dump="-vcd $vcd +vcd_arrays"
 fi
 
-timeout 900 poppy sim -f "$file_list" --top tl1_tb --threads 2 --timescale 1ns/1ps $dump "$@" > "$log" 2>&1
+timeout 900 poppy sim -f "$file_list" --top "${SIM_TOP:-tl1_tb}" --threads 2 --timescale 1ns/1ps $dump "$@" > "$log" 2>&1
 status=$?
 
 awk '
