@@ -344,14 +344,17 @@ eligible for a grant and was not granted, whether it lost to an older slot
 or to a fill write, so it grows by at most four per cycle.
 
 The counters are 32 bits wide, sit in the core domain and are cleared by a
-core reset. They wrap from ``0xFFFFFFFF`` to zero, modulo 2^32 when an
-increment of up to four crosses the top. A read returns all 32 bits from
-one core cycle. A write of any value clears the counter at one core clock
-edge between the write's handshake and the second core cycle after its
-response is accepted. The increment of that cycle is dropped, so the
-counter then holds only the events of later cycles. A read whose address is
-taken after the response never includes an event from before the write's
-handshake.
+core reset. A counter saturates at ``0xFFFFFFFF``. An increment that would
+carry it past that value leaves it at ``0xFFFFFFFF``, and it holds that
+value under further increments until a write or a core reset clears it. A
+profiling read that comes late therefore shows that the count overflowed
+instead of a small number. Releases 1.0 and 1.1 wrap to zero instead,
+modulo 2^32. A read returns all 32 bits from one core cycle. A write of any
+value clears the counter at one core clock edge between the write's
+handshake and the second core cycle after its response is accepted. The
+increment of that cycle is dropped, so the counter then holds only the
+events of later cycles. A read whose address is taken after the response
+never includes an event from before the write's handshake.
 
 Resets
 ------
@@ -479,8 +482,21 @@ Where requests meet
    * - A port is disabled while its quads are in flight.
      - Its accepted quads complete and are presented, as given under
        PORT_ENABLE.
-   * - A counter wraps, or a clear meets an increment.
-     - As given under Counters.
+   * - An increment meets a counter at or near ``0xFFFFFFFF``.
+     - The counter stops at ``0xFFFFFFFF``, whether the increment is of one
+       event or of four, and stays there under later increments.
+   * - A clear meets an increment, with the counter at ``0xFFFFFFFF`` or
+       in the cycle in which it reaches it.
+     - The clear takes effect and the increment of its cycle is dropped, as
+       at any other value. The counter then holds only the events of later
+       cycles.
+   * - A read is taken in the cycle in which a counter reaches
+       ``0xFFFFFFFF``.
+     - The read returns the value before that cycle or ``0xFFFFFFFF``, all
+       32 bits from one core cycle.
+   * - A reset arrives while a counter is at ``0xFFFFFFFF``.
+     - A core reset clears the counter. A control reset alone leaves it at
+       ``0xFFFFFFFF``.
 
 Protocol errors
 ---------------
