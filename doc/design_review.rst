@@ -653,3 +653,105 @@ reset of either domain in mid-traffic releases in the same clock-edge order
 as before, since no offset approaches a period; the recovery cannot slow a
 clock path, because cells that drive a clock net are left out; and no
 multicycle path or exception depends on a swapped cell.
+
+Review of the release 1.2 change
+--------------------------------
+
+Release 1.2 makes the three event counters saturate at ``0xFFFFFFFF``
+instead of wrapping, as an ECO on release 1.1's routed top. The change was
+reviewed against the requirements, the plan and the patch by working the
+cases below through the patched RTL cycle by cycle, with a small simulation
+of the control port, the crossing and ``tl1_core_ctrl`` with preset
+counters, and with a proof that the patch's next state equals
+min(value + increment, ``0xFFFFFFFF``) for every 32-bit value and every
+3-bit increment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR49
+     - The first patch took the saturation from the carry out of a 33-bit
+       sum. The select then waits for the incrementer's whole carry chain
+       and drives 32 bits, and on the routed top the counters' paths at SS
+       came out at -0.4 to -3.5 ps in trials of the ECO stage, against
+       +43.0 ps in release 1.1.
+     - moderate
+     - The carry out is taken from the low three bits and the all-ones of
+       bits 31 to 3, which settle before the sum. Equal for every
+       increment of 0 to 7 (the proof above).
+     - Sign-off ``slack``, ``equiv`` and ``rtl`` of the ECO's top, own
+       check ``check-flat-timing``, ``make check-saturation``.
+   * - DR50
+     - The ECO's first layouts placed the copied cones across about
+       125 by 150 um, drawn by their far inputs (the core reset and the
+       clear requests), and connected new loads to the root nets of
+       registers whose old loads hung on buffered branches. The counters
+       missed setup by 3.5 ps, and the core reset's root net, one new
+       load heavier, left a path into the increment registers at
+       -128 ps.
+     - moderate
+     - The cones are placed at the counters they feed. Each input is taken
+       from the branch of the register's buffer tree that fed the old
+       cones with the same polarity, or else through a buffer beside the
+       register. The cones are repaired on estimates with 30 ps more
+       uncertainty at the counters, then once more on the routed wires.
+     - The ECO stage's log, sign-off ``slack``, ``electrical`` and
+       ``frozen`` of the ECO's top.
+   * - DR51
+     - The 96 counter outputs are rerouted by the ECO. They also start the
+       crossing to ``axi_rdata`` in the ``ctrl_clk`` domain, whose hold at
+       FF was -18.3 ps before release 1.1's own hold repair, and they drive
+       the scan input of the next flop on their chains.
+     - minor
+     - None beyond the stage's hold repair of its own nets: sign-off reads
+       hold at FF in both modes on the ECO's layout.
+     - Sign-off ``slack`` and ``crossings`` of the ECO's top, own check
+       ``check-scan-shift`` on its layout.
+   * - DR52
+     - A clear request from the ``ctrl_clk`` domain now reaches the
+       counters through new cells, with 33 ps of hold uncertainty between
+       the clocks.
+     - minor
+     - None beyond the stage's hold repair.
+     - Sign-off ``slack`` at FF of the ECO's top.
+   * - DR53
+     - The counters' clock gates keep release 1.1's enable, so a saturated
+       counter whose increments go on is still clocked: 30 uW a counter at
+       TT (32 scan flops' clock pins and the gate), 90 uW for all three,
+       0.39% of the block's full-load power of standard cells.
+     - minor
+     - Kept, and written down here: it is what a counting counter costs in
+       releases 1.0 and 1.1, no workload of the specification reaches the
+       top (the hit counter needs at least 2^30 cycles, 1.19 s), and
+       closing the gate would take about two cells a counter and widen the
+       ECO into the gates' enable nets and a new path to them.
+     - Own check ``check-power`` on the ECO's layout (ratios unchanged).
+   * - DR54
+     - The interface specification still said that the counters wrap, and
+       its table of meeting requests had no case at the top.
+     - minor
+     - The Counters section gives the saturation rule and says that
+       releases 1.0 and 1.1 wrap; the table has the cases of an increment,
+       a clear, a read and a reset at the top.
+     - ``make check-saturation``.
+
+Cases worked without a fault: a counter preset from ``0xFFFFFFFB`` to
+``0xFFFFFFFF`` takes increments of 1 to 4 and stops at ``0xFFFFFFFF`` in
+all 60 combinations, then holds it under further increments; a clear in the
+cycle of saturation leaves zero and drops that cycle's increment, and a
+clear in the cycle after leaves zero; a core reset clears a saturated or a
+counting counter, and a read after the release returns zero; a control
+reset alone sends no request edge to the core, so a saturated counter still
+reads ``0xFFFFFFFF`` and a counting one goes on; a read whose address is
+taken in the cycle of saturation returns either the value before that
+cycle or ``0xFFFFFFFF``, all 32 bits from one core cycle, since the patch
+leaves the path from the counter to ``axi_rdata`` as it was; and scan shift
+does not pass through the changed logic, since the counters' flops keep
+their cells, scan inputs, scan enable and clock, and the gates keep their
+enable and test enable nets.

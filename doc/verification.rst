@@ -250,6 +250,48 @@ Every qualifying quad must be presented at most 10 cycles after it was
 accepted, and the figure is the largest such time in the run. A run in which
 no quad qualifies fails.
 
+Saturation testbench
+--------------------
+
+From release 1.2 the counters saturate, and the model stops them at
+``0xFFFFFFFF``. The main bench cannot reach the top of a counter in a short
+run, so a second testbench, ``tl1_saturation_tb``, presets the counters
+with a test-only deposit on their registers, which no sign-off bench may
+do. It is applied to the patched sources by ``make eco-sources`` and runs in
+the simulator on the patched RTL (``make check-saturation``), and on release
+1.1's RTL, where its counters wrap and the runs must fail
+(``make check-saturation-bad``). Its runs are:
+
+==================  ======================================================
+run                 cases
+==================  ======================================================
+``+test=top``       each counter preset 0 to 7 below the top takes one
+                    increment of 1 to 4 (96 cases); one of bits 3 to 31
+                    cleared, an increment must not saturate (29 cases);
+                    the three counters hold the top under further hits,
+                    misses and replays; back-to-back reads while a counter
+                    climbs over the top never fall and read the top in the
+                    cycle that reaches it
+``+test=clears``    a clear at the top with the counter idle; a clear that
+                    meets increments in every cycle, posted from six cycles
+                    before to three after the increments start, at the top
+                    and in the cycle that reaches it; counting after a
+                    clear at the top
+``+test=resets``    core resets with traffic in flight and the counters at
+                    or just below the top, with reads from the release
+                    until the first OKAY, which reads zero; control resets
+                    alone, after which a saturated counter still reads
+                    ``0xFFFFFFFF`` and a counter in mid-count goes on
+==================  ======================================================
+
+The deposit names registers of the RTL, which a netlist does not have, so
+the testbench does not run on the routed netlist. There, sign-off's
+equivalence of the routed netlist with the patched netlist and with the
+patched RTL stands in, and the main bench runs with the saturating model.
+Sign-off's mutant runs build every bench on a flattened copy of the RTL, so
+the testbench is not given to sign-off as another bench either, and its
+cases count for neither sign-off's coverage nor its mutants.
+
 What is not checked
 -------------------
 
@@ -258,7 +300,8 @@ What is not checked
 * Which way a miss replaces, the bank of each fill write, and whether a
   macro is enabled without a read or write. These are left to assertions in
   the RTL.
-* Counter wrap and a counter clear that meets an increment.
+* Counter saturation and a counter clear that meets an increment, in the
+  main bench. The saturation testbench checks them on the RTL only.
 * A read and a write in flight at once, because the master makes one
   access at a time. Partial write strobes are used only in ``+test=control``.
 * The scan ports, which are held at zero.

@@ -47,6 +47,7 @@ step flow make ci-flow
 step floorplan make check-floorplan
 step floorplan_bad_input make check-floorplan-bad-layer
 step early make ci-early
+step eco make ci-eco
 
 echo "=== function"
 function_status=0
