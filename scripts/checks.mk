@@ -2,30 +2,39 @@
 export PYTHONDONTWRITEBYTECODE := 1
 
 checks := build/checks
-checks_sim := $(checks)/sim
 cases := tests/cases/checks
+
+# top under check, the ECO's; release 1.1's top is checked with
+# make own-checks top_signoff=tl1_top
+top_signoff := tl1_top_eco1
+top_design := designs/$(top_signoff).json
 
 # last saved layout of a level, the most advanced first
 level_def = $(firstword $(wildcard build/signoff/$(1)/layout/final.def $(call results,$(1))/6_final.def \
-  $(call results,$(1))/5_route.def $(call results,$(1))/4_cts.def $(call results,$(1))/3_place.def))
+  $(call results,$(1))/5_route.def $(call results,$(1))/4_cts.def $(call results,$(1))/3_place.def \
+  build/$(1)/final.def))
 partition_def = $(or $(call level_def,tl1_bank_group),build/tl1_bank_group/no_placed_def)
-top_def = $(or $(call level_def,tl1_top),build/tl1_top/no_placed_def)
+top_def = $(or $(call level_def,$(top_signoff)),build/$(top_signoff)/no_placed_def)
 
 # parasitics of that layout, once it is routed
 level_spef = $(firstword $(wildcard $(if $(findstring build/signoff/,$(1)),$(dir $(1))../parasitics/TT.spef,$(1:.def=.spef))))
 
-# testbench runs
-bench_sources := $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv) designs/tl1_top.json scripts/checks/icg_model.v
+# Testbench runs go in a folder for each top, because a run of the other top
+# would otherwise pass as up to date. A patched top's sources come from its
+# own rule.
+checks_sim := $(checks)/sim/$(top_signoff)
+bench_sources := $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv) $(top_design) scripts/checks/icg_model.v \
+  $(if $(filter-out tl1_top,$(top_signoff)),build/$(top_signoff)/src.stamp)
 
-$(checks)/bench.f: $(bench_sources) scripts/checks/bench_files.py
+$(checks_sim)/bench.f: $(bench_sources) scripts/checks/bench_files.py
 	@mkdir -p $(checks_sim)
-	python3 scripts/checks/bench_files.py designs/tl1_top.json > $@
+	python3 scripts/checks/bench_files.py $(top_design) > $@
 
 # The simulator exits 1 on the design's assertions that fire on unknown values
 # before its reset has acted, so the run's verdict is left to the checks,
 # which read the bench's verdict and the times of the errors.
-$(checks_sim)/%.vcd: $(checks)/bench.f
-	-$(call simulate,$(checks)/bench.f,$(checks_sim)/$*.log,$@,+test=$(lastword $(subst __, ,$*)) +period_ns=1.111)
+$(checks_sim)/%.vcd: $(checks_sim)/bench.f
+	-$(call simulate,$(checks_sim)/bench.f,$(checks_sim)/$*.log,$@,+test=$(lastword $(subst __, ,$*)) +period_ns=1.111)
 
 .PHONY: own-checks own-checks-bad check-four-state check-macro-enables check-gated-flops check-slvt \
   check-power check-utilization check-scan-shift check-flat-timing check-ir-map \
@@ -33,6 +42,8 @@ $(checks_sim)/%.vcd: $(checks)/bench.f
   check-power-bad check-scan-shift-bad check-flat-timing-bad check-ir-map-bad
 
 own_checks := four-state macro-enables gated-flops slvt power utilization scan-shift flat-timing ir-map
+# the saturation testbench of the counters belongs to the ECO's sources
+own_checks += $(if $(filter-out tl1_top,$(top_signoff)),saturation)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -75,7 +86,7 @@ check-macro-enables-bad:
 gated_netlist = $(firstword $(wildcard build/signoff/$(1)/layout/final.v) build/$(1)/synth.v)
 
 check-gated-flops:
-	@python3 scripts/checks/gated_flops.py --partition $(call gated_netlist,tl1_bank_group) --top $(call gated_netlist,tl1_top)
+	@python3 scripts/checks/gated_flops.py --partition $(call gated_netlist,tl1_bank_group) --top $(call gated_netlist,$(top_signoff))
 
 check-gated-flops-bad:
 	@! python3 scripts/checks/gated_flops.py --partition $(cases)/ungated_flops.v --top $(cases)/ungated_flops.v
@@ -84,7 +95,7 @@ check-gated-flops-bad:
 # since repair swaps cells between flavors
 check-slvt:
 	@python3 scripts/checks/slvt_share.py --partition $(or $(call level_def,tl1_bank_group),build/tl1_bank_group/synth.v) \
-	  --top $(or $(call level_def,tl1_top),build/tl1_top/synth.v)
+	  --top $(or $(call level_def,$(top_signoff)),build/$(top_signoff)/synth.v)
 
 check-slvt-bad:
 	@! python3 scripts/checks/slvt_share.py --partition $(cases)/slvt_heavy.v --top $(cases)/slvt_heavy.v
@@ -122,7 +133,7 @@ check-scan-shift:
 	partition=$$?; grep -v '^chain ' $(checks)/scan_partition.log; \
 	$(scan_environment) scripts/checks/scan_shift.sh $(checks)/scan tl1_top \
 	  $(or $(call scan_layout,tl1_bank_group),build/tl1_bank_group/no_layout.def) \
-	  $(or $(call scan_layout,tl1_top),build/tl1_top/no_layout.def) > $(checks)/scan_top.log; \
+	  $(or $(call scan_layout,$(top_signoff)),build/$(top_signoff)/no_layout.def) > $(checks)/scan_top.log; \
 	top=$$?; grep -v '^chain ' $(checks)/scan_top.log; \
 	[ $$partition -eq 0 ] && [ $$top -eq 0 ]
 
@@ -135,7 +146,7 @@ flat_dir = $(or $(wildcard build/signoff/$(1)/layout/final.v),$(wildcard $(call 
 check-flat-timing:
 	@SLOW_LIBS='$(slow_libs)' FAST_LIBS='$(fast_libs)' scripts/checks/flat_timing.sh $(checks)/flat_timing \
 	  $(or $(patsubst %/layout/,%,$(dir $(call flat_dir,tl1_bank_group))),build/tl1_bank_group/not_routed) \
-	  $(or $(patsubst %/layout/,%,$(dir $(call flat_dir,tl1_top))),build/tl1_top/not_routed)
+	  $(or $(patsubst %/layout/,%,$(dir $(call flat_dir,$(top_signoff)))),build/$(top_signoff)/not_routed)
 
 check-flat-timing-bad:
 	@! SLOW_LIBS='$(slow_libs)' FAST_LIBS='$(fast_libs)' scripts/checks/flat_timing.sh $(checks)/bad/flat_timing \
@@ -143,8 +154,8 @@ check-flat-timing-bad:
 
 # static IR maps of both rails at 1.25 times full-load power
 check-ir-map:
-	@python3 scripts/checks/ir_map.py --top-dir build/signoff/tl1_top --partition-dir build/signoff/tl1_bank_group \
-	  --top-def build/signoff/tl1_top/layout/final.def --out $(checks)/ir
+	@python3 scripts/checks/ir_map.py --top-dir build/signoff/$(top_signoff) --partition-dir build/signoff/tl1_bank_group \
+	  --top-def build/signoff/$(top_signoff)/layout/final.def --out $(checks)/ir
 
 check-ir-map-bad:
 	@! python3 scripts/checks/ir_map.py --top-dir $(cases)/ir_drop_high/top --partition-dir $(cases)/ir_drop_high/partition \

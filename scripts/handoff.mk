@@ -20,6 +20,24 @@ handoff_derate := 0.95 1.05
 handoff_db = build/$(1)/orfs/results/asap7/$(1)/base/7_eco.odb
 handoff_top_libs = $(handoff_libs_$(1)) build/tl1_bank_group/views/tl1_bank_group_$(1).lib
 
+# The top's views come from the database of the top named by top_signoff,
+# which the own checks set. The ECO's database stays in the top's results.
+handoff_top_db_tl1_top := $(call handoff_db,tl1_top)
+handoff_top_db_tl1_top_eco1 := build/tl1_top/orfs/results/asap7/tl1_top/base/8_function_eco.odb
+handoff_top_db := $(or $(handoff_top_db_$(top_signoff)),build/$(top_signoff)/no_database)
+handoff_db_tl1_top := $(handoff_top_db)
+handoff_db_tl1_bank_group := $(call handoff_db,tl1_bank_group)
+
+# The top's views depend on this file, which changes only with top_signoff,
+# so that views of the other top are never taken as up to date.
+handoff_top_name := $(handoff)/top_signoff
+handoff_name_tl1_top := $(handoff_top_name)
+
+.PHONY: handoff-top-name
+$(handoff_top_name): handoff-top-name
+	@mkdir -p $(handoff)
+	@echo $(top_signoff) | cmp -s - $@ || echo $(top_signoff) > $@
+
 handoff_views := $(addprefix $(handoff)/,tl1_top.gds tl1_bank_group.gds tl1_top.lef tl1_bank_group.lef \
   tl1_top.v tl1_top.pg.v tl1_bank_group.v tl1_bank_group.pg.v \
   $(foreach corner,$(handoff_corners),tl1_top_$(corner).lib tl1_bank_group_$(corner).lib \
@@ -34,9 +52,9 @@ handoff-views: $(handoff_views)
 	@echo "hand-off views: $(words $(handoff_views)) files in $(handoff)"
 
 # GDS: the top's copy of the partition is checked against the partition's own file
-$(handoff)/tl1_top.gds: build/tl1_top/final.gds build/tl1_bank_group/final.gds scripts/handoff/gds.py
+$(handoff)/tl1_top.gds: build/$(top_signoff)/final.gds build/tl1_bank_group/final.gds scripts/handoff/gds.py $(handoff_top_name)
 	@mkdir -p $(handoff)/logs
-	$(PYTHON_EXE) scripts/handoff/gds.py --top build/tl1_top/final.gds --partition build/tl1_bank_group/final.gds \
+	$(PYTHON_EXE) scripts/handoff/gds.py --top build/$(top_signoff)/final.gds --partition build/tl1_bank_group/final.gds \
 	  --out $(handoff)/new.gds > $(handoff)/logs/gds.log 2>&1 || { cat $(handoff)/logs/gds.log; exit 1; }
 	@tail -n 1 $(handoff)/logs/gds.log
 	@mv $(handoff)/new.gds $@
@@ -46,9 +64,9 @@ $(handoff)/tl1_bank_group.gds: build/tl1_bank_group/final.gds
 	$(call publish,$<,$@)
 
 # abstracts
-$(handoff)/tl1_top.lef: $(call handoff_db,tl1_top) scripts/handoff/abstract.tcl
+$(handoff)/tl1_top.lef: $(handoff_top_db) scripts/handoff/abstract.tcl $(handoff_top_name)
 	@mkdir -p $(handoff)/logs
-	HANDOFF_DB=$(call handoff_db,tl1_top) HANDOFF_LEF=$@ HANDOFF_PINS=$(handoff)/tl1_top.pins.tsv \
+	HANDOFF_DB=$(handoff_top_db) HANDOFF_LEF=$@ HANDOFF_PINS=$(handoff)/tl1_top.pins.tsv \
 	  $(PNR_EXE) -exit -no_init scripts/handoff/abstract.tcl > $(handoff)/logs/abstract.log 2>&1 || \
 	  { tail -n 5 $(handoff)/logs/abstract.log; rm -f $@; exit 1; }
 	@grep '^abstract:' $(handoff)/logs/abstract.log
@@ -59,23 +77,26 @@ $(handoff)/tl1_bank_group.lef: build/tl1_bank_group/views/tl1_bank_group.lef
 
 # netlists with and without supply pins
 define handoff_netlist
-$(handoff)/$(1).v $(handoff)/$(1).pg.v &: $(call handoff_db,$(1)) scripts/handoff/netlist.tcl
+$(handoff)/$(1).v $(handoff)/$(1).pg.v &: $(handoff_db_$(1)) scripts/handoff/netlist.tcl $(handoff_name_$(1))
 	@mkdir -p $(handoff)/logs
-	HANDOFF_DB=$(call handoff_db,$(1)) HANDOFF_OUT=$(handoff) $(PNR_EXE) -exit -no_init scripts/handoff/netlist.tcl \
+	HANDOFF_DB=$(handoff_db_$(1)) HANDOFF_OUT=$(handoff) $(PNR_EXE) -exit -no_init scripts/handoff/netlist.tcl \
 	  > $(handoff)/logs/$(1)_netlist.log 2>&1 || { tail -n 5 $(handoff)/logs/$(1)_netlist.log; exit 1; }
 endef
 $(foreach level,tl1_top tl1_bank_group,$(eval $(call handoff_netlist,$(level))))
 
 # Parasitics are sign-off's, which it extracted from the same layout; a
 # sign-off run on another layout would leave them stale, so the DEFs must match.
+# handoff_spef LEVEL RUN CORNER: RUN is the sign-off run of the level's layout
 define handoff_spef
-$(handoff)/$(1)_$(2).spef: build/signoff/$(1)/parasitics/$(spef_$(2)).spef build/$(1)/final.def build/signoff/$(1)/layout/final.def
+$(handoff)/$(1)_$(3).spef: build/signoff/$(2)/parasitics/$(spef_$(3)).spef build/$(2)/final.def build/signoff/$(2)/layout/final.def \
+  $(handoff_name_$(1))
 	@mkdir -p $(handoff)
-	@cmp -s build/$(1)/final.def build/signoff/$(1)/layout/final.def || \
-	  { echo "spef FAIL: sign-off's layout of $(1) is not build/$(1)/final.def"; exit 1; }
+	@cmp -s build/$(2)/final.def build/signoff/$(2)/layout/final.def || \
+	  { echo "spef FAIL: sign-off's layout of $(2) is not build/$(2)/final.def"; exit 1; }
 	$$(call publish,$$<,$$@)
 endef
-$(foreach level,tl1_top tl1_bank_group,$(foreach corner,$(handoff_corners),$(eval $(call handoff_spef,$(level),$(corner)))))
+$(foreach corner,$(handoff_corners),$(eval $(call handoff_spef,tl1_top,$(top_signoff),$(corner))))
+$(foreach corner,$(handoff_corners),$(eval $(call handoff_spef,tl1_bank_group,tl1_bank_group,$(corner))))
 
 $(handoff)/tl1_bank_group_%.lib: build/tl1_bank_group/views/tl1_bank_group_%.lib
 	@mkdir -p $(handoff)
@@ -84,19 +105,19 @@ $(handoff)/tl1_bank_group_%.lib: build/tl1_bank_group/views/tl1_bank_group_%.lib
 # Each corner's model is written in a session with that corner alone, from
 # the SDC without driving cells, and the same session then times every port
 # of the routed block for the read-back.
-$(handoff)/tl1_top_%.lib: $(call handoff_db,tl1_top) $(handoff)/tl1_top_%.spef build/tl1_bank_group/views/tl1_bank_group_%.lib \
+$(handoff)/tl1_top_%.lib: $(handoff_top_db) $(handoff)/tl1_top_%.spef build/tl1_bank_group/views/tl1_bank_group_%.lib \
   constraints/tl1_top.sdc scripts/handoff/timing_model.tcl scripts/handoff/port_clocks.tcl
 	@mkdir -p $(handoff)/logs $(handoff)/ports
-	FLOW_HOME=$(FLOW_HOME) HANDOFF_DB=$(call handoff_db,tl1_top) HANDOFF_LIBS='$(call handoff_top_libs,$*)' \
+	FLOW_HOME=$(FLOW_HOME) HANDOFF_DB=$(handoff_top_db) HANDOFF_LIBS='$(call handoff_top_libs,$*)' \
 	  HANDOFF_SPEF=$(handoff)/tl1_top_$*.spef HANDOFF_SDC=constraints/tl1_top.sdc HANDOFF_CORNER=$* \
 	  HANDOFF_OUT=$(handoff)/ports $(PNR_EXE) -exit -no_init -threads 4 scripts/handoff/timing_model.tcl \
 	  > $(handoff)/logs/tl1_top_$*_model.log 2>&1 || { tail -n 5 $(handoff)/logs/tl1_top_$*_model.log; exit 1; }
 	@mv $(handoff)/ports/tl1_top_$*.lib $@
 
 # constraints of each mode, resolved on the routed top at the slow corner
-$(handoff)/tl1_top_%.sdc: $(call handoff_db,tl1_top) $(handoff)/tl1_top_slow.spef constraints/tl1_top.sdc scripts/handoff/sdc.tcl
+$(handoff)/tl1_top_%.sdc: $(handoff_top_db) $(handoff)/tl1_top_slow.spef constraints/tl1_top.sdc scripts/handoff/sdc.tcl
 	@mkdir -p $(handoff)/logs
-	FLOW_HOME=$(FLOW_HOME) HANDOFF_DB=$(call handoff_db,tl1_top) HANDOFF_LIBS='$(call handoff_top_libs,slow)' \
+	FLOW_HOME=$(FLOW_HOME) HANDOFF_DB=$(handoff_top_db) HANDOFF_LIBS='$(call handoff_top_libs,slow)' \
 	  HANDOFF_SPEF=$(handoff)/tl1_top_slow.spef HANDOFF_SDC=constraints/tl1_top.sdc SIGNOFF_MODE=$* HANDOFF_OUT=$@ \
 	  $(PNR_EXE) -exit -no_init -threads 4 scripts/handoff/sdc.tcl > $(handoff)/logs/tl1_top_$*_sdc.log 2>&1 || \
 	  { tail -n 5 $(handoff)/logs/tl1_top_$*_sdc.log; exit 1; }
@@ -126,7 +147,7 @@ handoff-check: handoff-views
 	  done; \
 	done; \
 	python3 scripts/handoff/check_abstract.py --tech $(lef_dir)/asap7_tech_1x_201209.lef --lef $(handoff)/tl1_top.lef \
-	  --def build/tl1_top/final.def > $(handoff)/logs/check_abstract.log 2>&1 || status=1; \
+	  --def build/$(top_signoff)/final.def > $(handoff)/logs/check_abstract.log 2>&1 || status=1; \
 	tail -n 1 $(handoff)/logs/check_abstract.log; \
 	python3 scripts/handoff/wrapper.py --netlist $(handoff)/tl1_top.v --module tl1_top --out $(handoff)/tl1_top_wrapper.v || status=1; \
 	( $(call read_back,$(handoff)/tl1_top_wrapper.v,tl1_top_wrapper,) ) || status=1; \
@@ -161,7 +182,7 @@ power-report:
 	-@$(MAKE) --no-print-directory check-macro-enables
 	@mkdir -p $(generated)
 	python3 scripts/reports/power_report.py --split $(checks)/power/split.tsv --macros $(checks)/macro_enables.tsv \
-	  --partition-netlist $(call gated_netlist,tl1_bank_group) --top-netlist $(call gated_netlist,tl1_top) \
+	  --partition-netlist $(call gated_netlist,tl1_bank_group) --top-netlist $(call gated_netlist,$(top_signoff)) \
 	  --run "$(HANDOFF_RUN)" --commit $(HANDOFF_COMMIT) --out $(generated)/power_tables.rst \
 	  --summary $(generated)/power_summary.rst
 
@@ -169,7 +190,7 @@ ir-report:
 	$(name_the_run)
 	-@$(MAKE) --no-print-directory check-ir-map
 	@mkdir -p $(generated)
-	python3 scripts/reports/ir_report.py --ir $(checks)/ir --top-def build/signoff/tl1_top/layout/final.def \
+	python3 scripts/reports/ir_report.py --ir $(checks)/ir --top-def build/signoff/$(top_signoff)/layout/final.def \
 	  --partition-def build/signoff/tl1_bank_group/layout/final.def --run "$(HANDOFF_RUN)" --commit $(HANDOFF_COMMIT) \
 	  --pictures doc/ir --out $(generated)/ir_tables.rst --summary $(generated)/ir_summary.rst
 
@@ -179,5 +200,5 @@ integration-tables: handoff-views
 	-@$(MAKE) --no-print-directory check-scan-shift
 	@mkdir -p $(generated)
 	python3 scripts/reports/integration_tables.py --handoff $(handoff) --limits signoff/tl1_top.limits.toml \
-	  --config signoff/tl1_top.toml --scan-log $(checks)/scan_top.log --run "$(HANDOFF_RUN)" \
+	  --config signoff/$(top_signoff).toml --scan-log $(checks)/scan_top.log --run "$(HANDOFF_RUN)" \
 	  --commit $(HANDOFF_COMMIT) --out $(generated)/integration_tables.rst
