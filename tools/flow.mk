@@ -53,3 +53,8 @@ eco = FLOW_HOME=$(FLOW_HOME) PNR_EXE=$(PNR_EXE) DONT_USE='$(DONT_USE)' tools/run
 
 # function_eco CONE OUT: the top's repaired routed database takes on new register cones (8_function_eco), copied to OUT
 function_eco = FLOW_HOME=$(FLOW_HOME) PNR_EXE=$(PNR_EXE) DONT_USE='$(DONT_USE)' tools/run_function_eco.sh $(1) $(2)
+
+# report_counter_paths DB SPEF_DIR LOG: the event counters' worst setup at SS and hold at FF on sign-off's parasitics
+report_counter_paths = SLOW_LIBS='$(slow_libs) $(views_slow)' FAST_LIBS='$(fast_libs) $(views_fast)' \
+  COUNTER_DB=$(1) COUNTER_SPEF_DIR=$(2) COUNTER_SDC=constraints/tl1_top.sdc \
+  $(PNR_EXE) -exit -no_init -threads 4 scripts/reports/counter_paths.tcl > $(3) 2>&1
