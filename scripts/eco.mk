@@ -49,3 +49,14 @@ eco-layout: eco-start build/$(eco_name)/cone.tcl
 	  flow/scripts/function_eco_tl1_top.tcl tools/run_function_eco.sh flow/tl1_top/config.mk constraints/tl1_top.sdc -- \
 	  "$(call function_eco,build/$(eco_name)/cone.tcl,build/$(eco_name))"
 	python3 scripts/eco_frozen_except.py build/$(eco_name)/removed_cells.txt signoff/$(eco_name).toml
+
+# the counters' paths before and after the ECO, each on its own sign-off's parasitics
+views_slow := build/tl1_bank_group/views/tl1_bank_group_slow.lib
+views_fast := build/tl1_bank_group/views/tl1_bank_group_fast.lib
+
+.PHONY: eco-counter-paths
+eco-counter-paths:
+	@mkdir -p build/$(eco_name)/reports
+	$(call report_counter_paths,$(call results,tl1_top)/7_eco.odb,build/signoff/tl1_top/parasitics,build/$(eco_name)/reports/counters_release_1_1.log)
+	$(call report_counter_paths,$(call results,tl1_top)/8_function_eco.odb,build/signoff/$(eco_name)/parasitics,build/$(eco_name)/reports/counters_eco.log)
+	@grep -h '^counter paths' build/$(eco_name)/reports/counters_release_1_1.log build/$(eco_name)/reports/counters_eco.log
