@@ -157,7 +157,7 @@ model:
 	$(MAKE) -C formal
 
 # a picture of each level's latest stage
-latest_stage = $(firstword $(foreach stage,7_eco 3_place,$(if $(wildcard $(call results,$(1))/$(stage).def),$(stage))))
+latest_stage = $(firstword $(foreach stage,8_function_eco 7_eco 3_place,$(if $(wildcard $(call results,$(1))/$(stage).def),$(stage))))
 
 images:
 	$(foreach level,$(LEVELS),$(if $(call latest_stage,$(level)),$(call layout_image,$(level),$(call latest_stage,$(level)));))

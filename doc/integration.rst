@@ -248,6 +248,28 @@ parasitics. A view that does not read or link, or a slack more than 5 ps
 apart, fails ``make handoff``. ``make handoff-bad`` reads the slow corner's
 view against the fast corner's block and must fail.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes the block's function at the register interface only:
+``HIT_COUNT``, ``MISS_COUNT`` and ``REPLAY_COUNT`` saturate at
+``0xFFFFFFFF`` instead of wrapping (*Texture L1 cache interface*,
+Counters). The change is an ECO on release 1.1's routed top, confined to
+the counters' next-state logic at the bottom edge of the top, so the
+partition and its views are release 1.1's. Against release 1.1's hand-off:
+
+* ``tl1_top.lef`` is byte for byte the same, and so are the pins: the
+  ECO's sign-off configuration holds the ports, pins, pin order, outline,
+  placement and clock tree of release 1.1's top.
+* The netlists, GDS and parasitics change in the counters' cones (397
+  cells added, 229 removed, 836 nets with new wires).
+* Every port slack of the timing models moved, by MODEL_SLOW at SS,
+  MODEL_TYPICAL at TT and MODEL_FAST at FF at most, the largest at
+  ``miss_line_addr[1]``, whose path passes the counters' corner. The new
+  wires beside the first trunk of ``clk`` put the whole tree 1.9 ps later
+  at SS, so most port slacks move by 1 to 3 ps at SS and by less than 2 ps
+  at TT and FF. The clock insertion of the Liberty views moves with it.
+
 What the chip must provide
 --------------------------
 

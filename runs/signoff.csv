@@ -34,3 +34,20 @@ tl1_top,setup_slack_ns,0.039292
 tl1_top,synth_cells,38414
 tl1_top,timed_endpoints,56613
 tl1_top,wire_length_um,829178
+tl1_top_eco1,bench_hit_latency_cycles,10
+tl1_top_eco1,bench_hit_quads_per_cycle,1
+tl1_top_eco1,bench_peak_quads_per_cycle,4
+tl1_top_eco1,bench_window_end_ns,4932.8
+tl1_top_eco1,bench_window_start_ns,164.4
+tl1_top_eco1,cell_area_um2,8342.19
+tl1_top_eco1,core_area_um2,247673
+tl1_top_eco1,die_area_um2,247748
+tl1_top_eco1,excepted_endpoints,8
+tl1_top_eco1,exceptions,3
+tl1_top_eco1,hold_slack_ns,0.007522
+tl1_top_eco1,max_delays_ns,1
+tl1_top_eco1,period_ns,1.111
+tl1_top_eco1,power_mw,58.7643
+tl1_top_eco1,setup_slack_ns,0.039091
+tl1_top_eco1,synth_cells,38745
+tl1_top_eco1,wire_length_um,834314
