@@ -741,6 +741,19 @@ min(value + increment, ``0xFFFFFFFF``) for every 32-bit value and every
        a clear, a read and a reset at the top.
      - ``make check-saturation``.
 
+   * - DR55
+     - The counters sit at the bottom edge beside ``clk``'s pin, and the
+       first trunk of the tree runs up past them. The ECO's new wires
+       beside that trunk add 1.0 ps of wire delay to it, so every register
+       is clocked 1.9 ps later at SS, and the port budgets, which count
+       from the mean arrival, move with it: the top's worst hold, at a
+       request input, fell from +8.6 to +7.5 ps.
+     - minor
+     - None. The trunk is not in the frozen table's reach (its cells and
+       wires are release 1.1's), and the shift is within every bar.
+     - Sign-off ``clocks`` and ``slack`` of the ECO's top, the clock
+       reading and the hand-off's model comparison in the release record.
+
 Cases worked without a fault: a counter preset from ``0xFFFFFFFB`` to
 ``0xFFFFFFFF`` takes increments of 1 to 4 and stops at ``0xFFFFFFFF`` in
 all 60 combinations, then holds it under further increments; a clear in the

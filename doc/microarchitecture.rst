@@ -315,6 +315,11 @@ domain with a pulse held for one ctrl_clk cycle; the core domain acts on its
 rising edge. The core domain's counters, invalidate state and reset state
 are read by the control domain directly, as timed synchronous paths.
 
+Each counter adds its registered increment of up to four in every cycle in
+which its clock gate opens. From release 1.2 it saturates: the carry out of
+the sum is found from the low three bits with the increment and the
+all-ones of bits 31 to 3, in parallel with the adder, and sets all ones.
+
 Invalidate: a request while one is pending or running is absorbed into it.
 Acceptance stops; when the ingress queues, the select, compare
 and enter stages, the slots and the miss table are all empty, the tag stage

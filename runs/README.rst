@@ -84,9 +84,23 @@ run                             stage reached     WNS        TNS        hold    
 `release_1_1`_ 36               routed, repaired  +16.3 ps   0          +11.1 ps  521       0      not read     fdc0991
 `release_1_1`_ 37               signed off        +18.3 ps   0          +10.9 ps  521       0      13,957 um2   fdc0991
 `release_1_1`_ 38               release bars      +18.3 ps   0          +10.9 ps  521       0      13,957 um2   fdc0991
+`release_1_2`_ 39               routed, repaired  +16.3 ps   0          +11.1 ps  521       0      not read     fdc0991
+`release_1_2`_ 40               signed off        +18.3 ps   0          +10.9 ps  521       0      13,957 um2   fdc0991
+`release_1_2`_ 41               routed, repaired  +16.3 ps   0          +11.1 ps  521       0      not read     fdc0991
+`release_1_2`_ 42               signed off        +18.3 ps   0          +10.9 ps  521       0      13,957 um2   fdc0991
+`release_1_2`_ 43               release bars      +18.3 ps   0          +10.9 ps  521       0      13,957 um2   fdc0991
 `release_1_1`_ 57               routed, repaired  +34.5 ps   0          +11.6 ps  3         4,104  not read     fdc0991
 `release_1_1`_ 58               signed off        +39.3 ps   0          +8.6 ps   3         0      132,616 um2  fdc0991
 `release_1_1`_ 59               release bars      +39.3 ps   0          +8.6 ps   3         0      132,616 um2  fdc0991
+`release_1_2`_ 60               routed, repaired  +34.5 ps   0          +11.6 ps  3         4,104  not read     fdc0991
+`release_1_2`_ 61               ECO trials        \-         \-         \-        \-        4,104  not read     ECO
+`release_1_2`_ 62               sign-off, failed  +39.1 ps   0          +7.5 ps   3         0      132,627 um2  ECO
+`release_1_2`_ 63               slack check only  +39.3 ps   0          +8.6 ps   \-        \-     not read     fdc0991
+`release_1_2`_ 64               figures recorded  +39.1 ps   0          +7.5 ps   \-        \-     132,627 um2  ECO
+`release_1_2`_ 65               routed, repaired  +34.5 ps   0          +11.6 ps  3         4,104  not read     fdc0991
+`release_1_2`_ 66               ECO               +29.3 ps   0          +11.5 ps  \-        4,104  not read     ECO
+`release_1_2`_ 67               signed off        +39.1 ps   0          +7.5 ps   3         0      132,627 um2  ECO
+`release_1_2`_ 68               release bars      +39.1 ps   0          +7.5 ps   3         0      132,627 um2  ECO
 ==============================  ================  =========  =========  ========  ========  =====  ===========  =======
 
 Rows that share a record are numbered by run. For runs that reached the
@@ -96,7 +110,8 @@ otherwise the repair stage's own, and the overflow is that of the global
 route after its repair. The DRC column of a run without a sign-off DRC run
 gives the router's markers. Every router marker of the top lies at a return pin
 on the notch's edges (see the top's routing record). The RTL column gives
-the RTL commit that synthesis read. Commit ``bf468ff``, at which the RTL is
+the RTL commit that synthesis read; ``ECO`` is release 1.1's RTL with the
+counters' patch of release 1.2 (``eco/rtl.patch``). Commit ``bf468ff``, at which the RTL is
 frozen, differs from ``ae451f1`` only in holding the RTL's assertions off
 until the first reset.
 
@@ -126,3 +141,4 @@ until the first reset.
 .. _top_13_recovery: top_13_recovery.rst
 .. _release_1_1_build: release_1_1_build.rst
 .. _release_1_1: release_1_1.rst
+.. _release_1_2: release_1_2.rst
