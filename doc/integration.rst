@@ -263,8 +263,8 @@ partition and its views are release 1.1's. Against release 1.1's hand-off:
   placement and clock tree of release 1.1's top.
 * The netlists, GDS and parasitics change in the counters' cones (397
   cells added, 229 removed, 836 nets with new wires).
-* Every port slack of the timing models moved, by MODEL_SLOW at SS,
-  MODEL_TYPICAL at TT and MODEL_FAST at FF at most, the largest at
+* Every port slack of the timing models moved, by 10.6 ps at SS,
+  7.9 ps at TT and 6.8 ps at FF at most, the largest at
   ``miss_line_addr[1]``, whose path passes the counters' corner. The new
   wires beside the first trunk of ``clk`` put the whole tree 1.9 ps later
   at SS, so most port slacks move by 1 to 3 ps at SS and by less than 2 ps
@@ -299,7 +299,7 @@ These are open on the layouts that the tables name:
   the cells' and supply shapes are not compared, since the blockage covers
   every layer but at the pins.
 * The SS Liberty view asks 5.1 ps more hold at ``req_valid[3]`` for a
-  falling input than the routed block needs (398.69 against 393.60 ps),
+  falling input than the routed block needs (400.72 against 395.63 ps),
   one of 7,472 port slacks and the only one beyond the read-back's 5 ps.
   The model writer computes one cell arc on that port's three worst paths
   (B2 to Y of an ``AO32x1_ASAP7_75t_SL``, falling) faster than the timer's

@@ -99,8 +99,10 @@ run                             stage reached     WNS        TNS        hold    
 `release_1_2`_ 64               figures recorded  +39.1 ps   0          +7.5 ps   \-        \-     132,627 um2  ECO
 `release_1_2`_ 65               routed, repaired  +34.5 ps   0          +11.6 ps  3         4,104  not read     fdc0991
 `release_1_2`_ 66               ECO               +29.3 ps   0          +11.5 ps  \-        4,104  not read     ECO
-`release_1_2`_ 67               signed off        +39.1 ps   0          +7.5 ps   3         0      132,627 um2  ECO
-`release_1_2`_ 68               release bars      +39.1 ps   0          +7.5 ps   3         0      132,627 um2  ECO
+`release_1_2`_ 67               sign-off, failed  +39.1 ps   0          +7.5 ps   3         0      132,627 um2  ECO
+`release_1_2`_ 68               stopped           \-         \-         \-        \-        \-     not read     ECO
+`release_1_2`_ 69               signed off        +39.1 ps   0          +7.5 ps   3         0      132,627 um2  ECO
+`release_1_2`_ 70               release bars      +39.1 ps   0          +7.5 ps   3         0      132,627 um2  ECO
 ==============================  ================  =========  =========  ========  ========  =====  ===========  =======
 
 Rows that share a record are numbered by run. For runs that reached the

@@ -1,7 +1,7 @@
-Release 1.2: saturating counters as an ECO, partition runs 39 to 43, top runs 60 to 68
+Release 1.2: saturating counters as an ECO, partition runs 39 to 43, top runs 60 to 70
 ======================================================================================
 
-Release 1.2 is commit ``RELEASE_COMMIT``. It makes the three event counters
+Release 1.2 is commit ``bee9a6e``. It makes the three event counters
 saturate at ``0xFFFFFFFF`` instead of wrapping, taken as an ECO on release
 1.1's routed top, whose layout is frozen. The partition is release 1.1's.
 ``rtl/``, ``tb/``, ``flow/`` and ``constraints/`` are release 1.1's; the
@@ -49,9 +49,26 @@ The stage reads release 1.1's ``7_eco.odb`` and the cones, and its log
 (``build/tl1_top_eco1/function_eco.log``) gives each step. Top run 66 of
 the release build printed::
 
-    FUNCTION_ECO_LINES
+    function eco: 96 registers change their next state
+    function eco: old cones hold 315 cells, 229 of them serve only the changed registers
+    function eco before: counters setup 43.0 ps, hold 31.5 ps
+    function eco before: setup 34.5 ps (slow), hold 11.6 ps (fast), setup tns 0.0 ps
+    function eco: removed 229 cells and 235 nets
+    function eco: 112 inputs of the new cones, 83 of them from the old cones' branches, 29 through a buffer beside their register
+    function eco: added 361 cells and 367 nets
+    function eco: 3948 fillers removed in 46 squares of 10 um
+    function eco: repair added 0 cells and changed the nets of 237 pins' cells
+    function eco routed: setup 13.7 ps (slow), hold 11.5 ps (fast), setup tns 0.0 ps
+    function eco routed: counters setup 13.7 ps, hold 30.6 ps
+    function eco: repair added 7 cells and changed the nets of 27 pins' cells
+    function eco: 567 nets routed again
+    function eco: antenna violations 0
+    function eco after: setup 29.3 ps (slow), hold 11.5 ps (fast), setup tns 0.0 ps
+    function eco after: counters setup 29.3 ps, hold 39.0 ps
+    function eco: 397 cells added, 229 removed, 567 nets routed again
 
-What it does, in order:
+The count after "changed the nets of" is the number of nets of the cells
+that the round added or resized. What the stage does, in order:
 
 1. It finds the 96 registers by name and traces their old cones back
    through the routed netlist to registers, macros and ports (315 cells).
@@ -113,6 +130,12 @@ hold buffers at the top                     4,743                  4,744
 synthesized and placed cells, top's own     38,414, 60,265         38,745, 60,433
 ==========================================  =====================  =====================
 
+Of the 836 nets that ``frozen`` counts, 403 are new (the cones' inner
+nets, the input buffers' outputs and the repair's), 235 are the old cones'
+nets that were removed, and 198 are nets of release 1.1 whose wires
+changed: 164 of them are the stage's own touched nets (inputs of the new or
+old cones), and about 34 were moved aside by the router.
+
 The counters' rows come from ``make eco-counter-paths`` (the router's timer
 on each release's database with that release's sign-off parasitics: top
 run 63 for release 1.1, sign-off run 67 for release 1.2) and from the
@@ -151,25 +174,93 @@ Verification of the change
   the one that survived, ``value[0]`` stuck at 1 in the low sum, is
   equivalent: it sets the saturate signal early only where the true sum is
   exactly ``0xFFFFFFFF``, which is the value that saturation loads.
-* Own checks on the ECO's layout: RELEASE_OWN_CHECKS.
+* Own checks on the ECO's layout: 10 passed, 0 failed in ``make signoff`` of the
+  release build (the nine of release 1.1 and the saturation testbench), and
+  ``make own-checks-bad`` gave 10 bad inputs failing in the development
+  tree.
 
 Verdicts of the release build
 -----------------------------
 
-Everything below was run on a clean clone of ``RELEASE_COMMIT``, with an
+Everything below was run on a clean clone of ``bee9a6e``, with an
 empty build folder and an empty HOME, on a machine with 15 cores and
 47 GB, with the locked copy beside the clone:
 
-RELEASE_STEPS
+1. ``make signoff SIGNOFF_JOBS=10`` (16:18 to 17:56 UTC, 2026-12-22) built
+   both levels (partition run 41; release 1.1's top as top run 65, whose
+   DEF passed the start check), applied the ECO (top run 66, DEF byte for
+   byte that of top run 61's last trial), signed off the partition (run
+   42, SIGNOFF PASS) and the ECO's top (run 67), and ran the own checks.
+   Run 67 passed every check but ``record``: ``runs/signoff.csv`` of this
+   commit had no ``timed_endpoints`` row for the new configuration, because
+   the run that wrote its rows (run 64) left out the ``constrained`` check
+   that measures it. ``make signoff`` therefore ended with an error.
+2. ``signoff run signoff/tl1_bank_group.toml --release -j 4`` (partition run
+   43, 16:36 to 16:57) beside the top's sign-off.
+3. Top run 68, ``signoff run signoff/tl1_top_eco1.toml --release``, was
+   started beside run 67 and stopped twice: by hand at 17:40, once run 67
+   had shown that its record check must fail, and at 17:46 by the kernel's
+   out-of-memory killer (12.7 GB of the sign-off's own process), with run
+   69, the own checks and their simulations beside it.
+4. ``signoff run signoff/tl1_top_eco1.toml -j 8 --record`` (top run 69,
+   17:41 to RUN69_END) signed off the ECO's top again on the same files and
+   wrote its 18 figures into the clone's ``runs/signoff.csv``, which was
+   then committed.
+5. ``signoff run signoff/tl1_top_eco1.toml --release -j 6`` (top run 70,
+   17:59 to RUN70_END), which compared its figures with those rows.
+6. ``make handoff`` (read-back below), ``make handoff-bad`` (fails as it
+   must), ``make handoff-docs HANDOFF_RUN='top run 66 with sign-off run 67,
+   partition run 41 with sign-off run 42' HANDOFF_COMMIT=bee9a6e`` and
+   ``make images``.
 
 ::
 
-RELEASE_VERDICTS
+    SIGNOFF PASS tl1_bank_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL tl1_top_eco1 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+    10 passed, 0 failed
+    SIGNOFF PASS tl1_bank_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    RUN69_VERDICT
+    RUN70_VERDICT
+    handoff FAIL
+
+The lines are, in order: partition sign-off run 42, the ECO's sign-off run
+67 (its one failure)::
+
+    FAIL  record       18 of 19 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): timed_endpoints
+
+the own checks, partition release run 43, top run 69, top release run 70
+and the hand-off's read-back. The longest checks of run 67 were ``drc``
+(3,276 s) and ``clocks`` (3,721 s).
 
 Hand-off views
 --------------
 
-HANDOFF_TEXT
+``make handoff`` wrote 22 views and ``manifest.sha256`` into
+``build/handoff`` from the ECO's database and sign-off run 67's
+parasitics. Its read-back::
+
+    gds PASS: build/handoff/new.gds places 4 copies of tl1_bank_group, whose 119 cells match build/tl1_bank_group/final.gds
+    abstract PASS: 1901334 wire shapes of the layout, 15674 of them near the edge, 0 neither under a blockage nor on their own pin, 0 pins under a blockage
+    req_valid[3] hold_ps: block -395.63 ps, model -400.72 ps
+    liberty slow FAIL: 7472 port slacks compared, 1 apart by more than 5 ps, largest difference 5.1 ps
+    liberty typical PASS: 7472 port slacks compared, 0 apart by more than 5 ps, largest difference 1.3 ps
+    liberty fast PASS: 7472 port slacks compared, 0 apart by more than 5 ps, largest difference 0.8 ps
+    handoff FAIL
+
+The one miss is release 1.1's, 2.0 ps later on both sides with the clock
+tree. Against release 1.1's views, built in the development tree by
+``make handoff handoff=build/handoff_1_1 top_signoff=tl1_top`` from top run
+60 and run 63's parasitics (with the same verdicts as release 1.1's own
+read-back), ``tl1_top.lef`` and the pin table are byte for byte the same,
+and ``scripts/reports/model_change.py`` printed::
+
+    model change slow: 7472 port slacks, 7472 moved, largest 10.55 ps (miss_line_addr[1], setup against clk: 301.00 to 290.45 ps)
+    model change typical: 7472 port slacks, 7472 moved, largest 7.87 ps (miss_line_addr[1], setup against clk: 527.46 to 519.59 ps)
+    model change fast: 7472 port slacks, 7472 moved, largest 6.75 ps (miss_line_addr[1], setup against clk: 657.28 to 650.53 ps)
+
+At SS 3,605 of the port slacks moved by 2 ps or less and all but 68 by
+3 ps or less; at TT and FF all but 99 and 61 by 2 ps or less.
 
 Development runs
 ----------------

@@ -10,7 +10,7 @@ return on a 512-bit credit port. A 32-bit AXI4-Lite port on the half-rate
 control clock carries port enables, invalidate and the event counters, which
 saturate from release 1.2 on.
 
-![top level of release 1.2 (commit RELEASE_COMMIT) after the ECO](runs/release_1_2_top.png)
+![top level of release 1.2 (commit bee9a6e) after the ECO](runs/release_1_2_top.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and
 registers in [doc/interface.rst](doc/interface.rst), the units in
@@ -25,7 +25,7 @@ the CI runs is in [runs/history.rst](runs/history.rst).
 
 ## Releases
 
-Release 1.2 is commit `RELEASE_COMMIT` (record
+Release 1.2 is commit `bee9a6e` (record
 [runs/release_1_2.rst](runs/release_1_2.rst)). It makes `HIT_COUNT`,
 `MISS_COUNT` and `REPLAY_COUNT` saturate at `0xFFFFFFFF` instead of wrapping,
 as an ECO on release 1.1's routed top. `rtl/`, `tb/` and the layout scripts
@@ -50,15 +50,18 @@ empty build folder in a clean clone after `git checkout 164ca55`.
 ## Targets and measured results
 
 The release 1.2 column comes from the release build of commit
-`RELEASE_COMMIT`, made from a clean clone with an empty build folder:
+`bee9a6e`, made from a clean clone with an empty build folder:
 partition run 41 with sign-off run 42, release 1.1's top rebuilt as top run
 65, the ECO as top run 66 with sign-off run 67, and the project's own checks
-that `make signoff` ran on those layouts. The release 1.1 column is that of
+that `make signoff` ran on those layouts. Run 67 failed only its record
+check, because the committed figures of the new configuration lacked one
+row; sign-off run 69 with `--record` passed on the same files, and the
+release bars passed in runs 43 (partition) and 70 (top). The release 1.1 column is that of
 its release ([runs/history.rst](runs/history.rst) gives it against release
 1.0); "the same" means the same figure as release 1.2's. Power and IR
 figures rest on the stated SRAM power and are estimates.
 
-| target | limit | release 1.2, `RELEASE_COMMIT` | release 1.1, `164ca55` | source |
+| target | limit | release 1.2, `bee9a6e` | release 1.1, `164ca55` | source |
 |---|---|---|---|---|
 | sustained hit rate | 1.0 quad per cycle | 1.000 (runs 42, 67) | the same | `bench` |
 | quads presented per cycle while slots drain | 4 | 4 (runs 42, 67) | the same | `bench` |
@@ -88,8 +91,8 @@ figures rest on the stated SRAM power and are estimates.
 | channels between partitions | at most 12 um | 9.98 um | the same | own check `check-utilization` |
 | scan chains | 6 in each partition, 16 at the top | every scan flop on a chain, shift passes; partition 448 to 449 flops, top 63 to 658 | the same | own check `check-scan-shift` |
 | control outputs after reset, four states | none unknown | none unknown | the same | own check `check-four-state` on the RTL |
-| hand-off views, read back and held against the routed block | every view reads; models within 5 ps | HANDOFF_RESULT | 22 views; the SS model 5.1 ps over at one of 7,472 port slacks, TT and FF within 1.3 and 0.8 ps | `make handoff` on the release build |
-| change of the hand-off views from release 1.1 | none asked for | LEF and pins byte for byte the same; port slacks of the timing models moved by at most MODEL_CHANGE | \- | `scripts/reports/model_change.py` |
+| hand-off views, read back and held against the routed block | every view reads; models within 5 ps | 22 views; the SS model 5.1 ps over at one of 7,472 port slacks (`req_valid[3]`, falling, as in release 1.1), TT and FF within 1.3 and 0.8 ps | 22 views; the SS model 5.1 ps over at one of 7,472 port slacks, TT and FF within 1.3 and 0.8 ps | `make handoff` on the release build |
+| change of the hand-off views from release 1.1 | none asked for | LEF and pins byte for byte the same; port slacks of the timing models moved by at most 10.6 ps at SS, 7.9 ps at TT and 6.8 ps at FF (`miss_line_addr[1]` setup), most by 1 to 3 ps | \- | `scripts/reports/model_change.py` |
 | hold buffers | fewer than 3,000 at the top (aim) | top 4,744, partition 670 | top 4,743, partition 670 | `scripts/hold_trace.py` |
 | cells, partition | 48,000 locked (24,000 planned) | 13,757 synthesized, 16,873 placed (run 42) | the same | `size` and `placement` |
 | cells, top's own logic | 32,000 locked (16,000 to 22,000 planned) | 38,745 synthesized, 60,433 placed (run 67) | 38,414 synthesized, 60,265 placed | `size` and `placement` |
@@ -106,8 +109,8 @@ Open items (aims that are missed; every limit of the specification is met):
 - The saturation testbench presets the counters by a deposit on registers
   that only the RTL names, so it runs on the patched RTL and not on the
   routed netlist, where the equivalence proofs stand in. Sign-off's coverage
-  and mutant checks do not count it, and the saturating branch is the one
-  line of the top that the sign-off benches leave unreached.
+  and mutant checks do not count it, and the saturating branch (two lines)
+  is all that the sign-off benches leave unreached of the top's lines.
 - The ECO's new wires lie beside the first trunk of `clk` at the bottom edge:
   the whole tree arrives 1.9 ps later at SS (mean 516.5 ps against 514.5),
   and the top's hold fell from +8.6 to +7.5 ps at a request input whose
@@ -146,4 +149,7 @@ command, which is the project's sign-off, OpenROAD-flow-scripts at
 | `make handoff`, `make handoff-bad` | the hand-off views in `build/handoff` from the final databases, read back and held against the routed top; and a model read at the wrong corner, which must fail |
 | `make handoff-docs HANDOFF_RUN=... HANDOFF_COMMIT=...` | the generated tables of the power, IR and integration documents, naming the layouts' runs and commit |
 
-CI runs `.ci/run`, which calls `make ci`. CI_LINE
+CI runs `.ci/run`, which calls `make ci`. On a clean clone of `bee9a6e`
+(release 1.2) with an empty HOME it passed its seven steps in 407 s, beside
+the release build of the same commit. Earlier CI runs are listed in
+[runs/history.rst](runs/history.rst).
