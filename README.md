@@ -83,7 +83,7 @@ figures rest on the stated SRAM power and are estimates.
 | static IR drop of the top at full load | 1.8% | 0.82% (VDD 0.817%, VSS 0.774%), with the partitions at their own run's power (run 67) | the same | `ir` |
 | static IR drop at 1.25 times full load, levels added | 3% per rail | VDD 1.30%, VSS 1.42% | the same | own check `check-ir-map` |
 | DRC and LVS | no class of error beyond a stock block's | passed at both levels (runs 42, 67) | the same | `drc`, `lvs` |
-| idle and quarter-load power against full load | 15% and 40% | 12.6% and 35.3%, full load 22.89 mW (standard cells, TT) | the same | own check `check-power` |
+| idle and quarter-load power against full load | 15% and 40% | 12.6% and 35.3%; 22.89, 8.08 and 2.89 mW at full, quarter and idle load (standard cells, TT) | 12.6% and 35.3%; 22.89, 8.07 and 2.88 mW | own check `check-power` |
 | flops behind clock gates | at least 92% | partition 97.4%, top 97.0%, block 97.2% | the same | own check `check-gated-flops` |
 | SLVT share of cells | at most 35% | partition 0.2%, top 0.5%, block 0.4% | the same | own check `check-slvt` |
 | partition utilization | 46% | 45.5% (run 42) | the same | `placement`, own check `check-utilization` |
@@ -92,6 +92,7 @@ figures rest on the stated SRAM power and are estimates.
 | scan chains | 6 in each partition, 16 at the top | every scan flop on a chain, shift passes; partition 448 to 449 flops, top 63 to 658 | the same | own check `check-scan-shift` |
 | control outputs after reset, four states | none unknown | none unknown | the same | own check `check-four-state` on the RTL |
 | hand-off views, read back and held against the routed block | every view reads; models within 5 ps | 22 views; the SS model 5.1 ps over at one of 7,472 port slacks (`req_valid[3]`, falling, as in release 1.1), TT and FF within 1.3 and 0.8 ps | 22 views; the SS model 5.1 ps over at one of 7,472 port slacks, TT and FF within 1.3 and 0.8 ps | `make handoff` on the release build |
+| clock insertion of the Liberty view, min to max | none (integration notes) | SS 442 to 627 ps, TT 338 to 459 ps, FF 274 to 362 ps | SS 440 to 625 ps, TT 336 to 457 ps, FF 273 to 361 ps | hand-off views, integration notes |
 | change of the hand-off views from release 1.1 | none asked for | LEF and pins byte for byte the same; port slacks of the timing models moved by at most 10.6 ps at SS, 7.9 ps at TT and 6.8 ps at FF (`miss_line_addr[1]` setup), most by 1 to 3 ps | \- | `scripts/reports/model_change.py` |
 | hold buffers | fewer than 3,000 at the top (aim) | top 4,744, partition 670 | top 4,743, partition 670 | `scripts/hold_trace.py` |
 | cells, partition | 48,000 locked (24,000 planned) | 13,757 synthesized, 16,873 placed (run 42) | the same | `size` and `placement` |
