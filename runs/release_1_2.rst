@@ -203,7 +203,7 @@ empty build folder and an empty HOME, on a machine with 15 cores and
    out-of-memory killer (12.7 GB of the sign-off's own process), with run
    69, the own checks and their simulations beside it.
 4. ``signoff run signoff/tl1_top_eco1.toml -j 8 --record`` (top run 69,
-   17:41 to RUN69_END) signed off the ECO's top again on the same files and
+   17:41 to 18:36) signed off the ECO's top again on the same files and
    wrote its 18 figures into the clone's ``runs/signoff.csv``, which was
    then committed.
 5. ``signoff run signoff/tl1_top_eco1.toml --release -j 6`` (top run 70,
@@ -219,7 +219,7 @@ empty build folder and an empty HOME, on a machine with 15 cores and
     SIGNOFF FAIL tl1_top_eco1 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
     10 passed, 0 failed
     SIGNOFF PASS tl1_bank_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    RUN69_VERDICT
+    SIGNOFF PASS tl1_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
     RUN70_VERDICT
     handoff FAIL
 

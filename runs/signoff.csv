@@ -50,4 +50,5 @@ tl1_top_eco1,period_ns,1.111
 tl1_top_eco1,power_mw,58.7643
 tl1_top_eco1,setup_slack_ns,0.039091
 tl1_top_eco1,synth_cells,38745
+tl1_top_eco1,timed_endpoints,56613
 tl1_top_eco1,wire_length_um,834314
