@@ -1,7 +1,12 @@
 Release 1.2: saturating counters as an ECO, partition runs 39 to 43, top runs 60 to 70
 ======================================================================================
 
-Release 1.2 is commit ``bee9a6e``. It makes the three event counters
+Release 1.2 is commit ``71f39c3``. Its design, flow and scripts are
+those of ``bee9a6e``, whose clean build is recorded below; the commits
+between add records, documents, the generated tables and the
+``timed_endpoints`` row of ``runs/signoff.csv`` that top run 69 of that
+build wrote, without which ``make signoff`` of ``bee9a6e`` fails its record
+check. It makes the three event counters
 saturate at ``0xFFFFFFFF`` instead of wrapping, taken as an ECO on release
 1.1's routed top, whose layout is frozen. The partition is release 1.1's.
 ``rtl/``, ``tb/``, ``flow/`` and ``constraints/`` are release 1.1's; the

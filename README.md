@@ -10,7 +10,7 @@ return on a 512-bit credit port. A 32-bit AXI4-Lite port on the half-rate
 control clock carries port enables, invalidate and the event counters, which
 saturate from release 1.2 on.
 
-![top level of release 1.2 (commit bee9a6e) after the ECO](runs/release_1_2_top.png)
+![top level of release 1.2 (commit 71f39c3) after the ECO](runs/release_1_2_top.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and
 registers in [doc/interface.rst](doc/interface.rst), the units in
@@ -25,8 +25,11 @@ the CI runs is in [runs/history.rst](runs/history.rst).
 
 ## Releases
 
-Release 1.2 is commit `bee9a6e` (record
-[runs/release_1_2.rst](runs/release_1_2.rst)). It makes `HIT_COUNT`,
+Release 1.2 is commit `71f39c3` (record
+[runs/release_1_2.rst](runs/release_1_2.rst)). Its design, flow and
+scripts are those of `bee9a6e`, whose clean build the record gives; the
+commits between add records, documents, the generated tables and the one
+row of `runs/signoff.csv` that the release build wrote. It makes `HIT_COUNT`,
 `MISS_COUNT` and `REPLAY_COUNT` saturate at `0xFFFFFFFF` instead of wrapping,
 as an ECO on release 1.1's routed top. `rtl/`, `tb/` and the layout scripts
 are release 1.1's. The RTL, reference model and test changes are patches in
@@ -61,7 +64,7 @@ its release ([runs/history.rst](runs/history.rst) gives it against release
 1.0); "the same" means the same figure as release 1.2's. Power and IR
 figures rest on the stated SRAM power and are estimates.
 
-| target | limit | release 1.2, `bee9a6e` | release 1.1, `164ca55` | source |
+| target | limit | release 1.2, `71f39c3` | release 1.1, `164ca55` | source |
 |---|---|---|---|---|
 | sustained hit rate | 1.0 quad per cycle | 1.000 (runs 42, 67) | the same | `bench` |
 | quads presented per cycle while slots drain | 4 | 4 (runs 42, 67) | the same | `bench` |
