@@ -212,7 +212,7 @@ empty build folder and an empty HOME, on a machine with 15 cores and
    wrote its 18 figures into the clone's ``runs/signoff.csv``, which was
    then committed.
 5. ``signoff run signoff/tl1_top_eco1.toml --release -j 6`` (top run 70,
-   17:59 to RUN70_END), which compared its figures with those rows.
+   17:59 to 19:11; its ``drc`` took 4,351 s), which compared its figures with those rows.
 6. ``make handoff`` (read-back below), ``make handoff-bad`` (fails as it
    must), ``make handoff-docs HANDOFF_RUN='top run 66 with sign-off run 67,
    partition run 41 with sign-off run 42' HANDOFF_COMMIT=bee9a6e`` and
@@ -225,7 +225,7 @@ empty build folder and an empty HOME, on a machine with 15 cores and
     10 passed, 0 failed
     SIGNOFF PASS tl1_bank_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS tl1_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
-    RUN70_VERDICT
+    SIGNOFF PASS tl1_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
     handoff FAIL
 
 The lines are, in order: partition sign-off run 42, the ECO's sign-off run
