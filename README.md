@@ -154,6 +154,8 @@ command, which is the project's sign-off, OpenROAD-flow-scripts at
 | `make handoff-docs HANDOFF_RUN=... HANDOFF_COMMIT=...` | the generated tables of the power, IR and integration documents, naming the layouts' runs and commit |
 
 CI runs `.ci/run`, which calls `make ci`. On a clean clone of `bee9a6e`
-(release 1.2) with an empty HOME it passed its seven steps in 407 s, beside
-the release build of the same commit. Earlier CI runs are listed in
+(release 1.2's build commit) with an empty HOME it passed its seven steps in
+407 s, beside the release build of the same commit, and on a clean clone of
+`713c610` (release 1.2 with its records) in 385 s on an otherwise idle
+machine. Earlier CI runs are listed in
 [runs/history.rst](runs/history.rst).
