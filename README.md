@@ -75,10 +75,10 @@ figures rest on the stated SRAM power and are estimates.
 | line and branch coverage | 90% | partition 100%, 100%; top 99.80%, 99.17% (runs 42, 67) | top 100%, 99.58% | `coverage` |
 | mutants caught, all and control | 85% and 70% | partition 29 of 30, 19 of 20; top 28 of 30, 20 of 20 (runs 42, 67) | the same | `mutants` |
 | ECO: cells added, removed, moved, resized; nets routed again | at least 361 and at most 450, at most 293, 0, 0; at most 1,000 (the ECO's own bounds) | 397, 229, 0, 0; 836 (run 67) | \- | `frozen`, `goals` |
-| the counters' paths: setup at SS, hold at FF | no negative slack | +46.9 ps, +17.1 ps | +47.1 ps, +20.8 ps | `make eco-counter-paths`, on each release's sign-off parasitics |
+| the counters' paths: setup at SS, hold at FF | no negative slack | +46.9 ps, +17.1 ps (parasitics of sign-off run 62, whose DEF is run 66's) | +47.1 ps, +20.8 ps (run 63) | `make eco-counter-paths`, on each release's sign-off parasitics |
 | setup and hold at SS, TT and FF, both modes, routed | no negative slack | partition +18.3 ps, +10.9 ps (run 42) | the same | `slack` |
 | the same at the top, with the partition's views | no negative slack | setup +39.1 ps, hold +7.5 ps (run 67) | +39.3 ps, +8.6 ps | `slack` |
-| mean clock arrival of the top's registers at SS | 450 ps (aim) | 516.5 ps | 514.5 ps | clock reading on sign-off's parasitics |
+| mean clock arrival of the top's registers at SS | 450 ps (aim) | 516.5 ps (parasitics of sign-off run 62) | 514.5 ps (run 58) | clock reading on sign-off's parasitics |
 | port register skew at the top, clock slew | 55.6 ps, 60 ps | 35.4 ps, 31.9 ps (run 67) | the same | `clocks` |
 | the same flat across both levels | no negative slack | setup +37.0 ps (SS), hold +10.9 ps (FF) | +37.7 ps, +10.9 ps | own check `check-flat-timing` |
 | port register skew, clock slew | 55.6 ps, 60 ps | partition 13.5 ps, 27.1 ps (run 42) | the same | `clocks` |
@@ -97,7 +97,7 @@ figures rest on the stated SRAM power and are estimates.
 | hand-off views, read back and held against the routed block | every view reads; models within 5 ps | 22 views; the SS model 5.1 ps over at one of 7,472 port slacks (`req_valid[3]`, falling, as in release 1.1), TT and FF within 1.3 and 0.8 ps | 22 views; the SS model 5.1 ps over at one of 7,472 port slacks, TT and FF within 1.3 and 0.8 ps | `make handoff` on the release build |
 | clock insertion of the Liberty view, min to max | none (integration notes) | SS 442 to 627 ps, TT 338 to 459 ps, FF 274 to 362 ps | SS 440 to 625 ps, TT 336 to 457 ps, FF 273 to 361 ps | hand-off views, integration notes |
 | change of the hand-off views from release 1.1 | none asked for | LEF and pins byte for byte the same; port slacks of the timing models moved by at most 10.6 ps at SS, 7.9 ps at TT and 6.8 ps at FF (`miss_line_addr[1]` setup), most by 1 to 3 ps | \- | `scripts/reports/model_change.py` |
-| hold buffers | fewer than 3,000 at the top (aim) | top 4,744, partition 670 | top 4,743, partition 670 | `scripts/hold_trace.py` |
+| hold buffers | fewer than 3,000 at the top (aim) | top 4,744 (top run 61's netlist, whose DEF is run 66's), partition 670 | top 4,743, partition 670 | `scripts/hold_trace.py` |
 | cells, partition | 48,000 locked (24,000 planned) | 13,757 synthesized, 16,873 placed (run 42) | the same | `size` and `placement` |
 | cells, top's own logic | 32,000 locked (16,000 to 22,000 planned) | 38,745 synthesized, 60,433 placed (run 67) | 38,414 synthesized, 60,265 placed | `size` and `placement` |
 
