@@ -2,8 +2,7 @@ include tools/*.mk
 include scripts/ci.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
--include scripts/eco.mk
--include scripts/eco_checks.mk
+-include scripts/saturation.mk
 
 LEVELS := tl1_bank_group tl1_top
 
@@ -44,7 +43,7 @@ layout_image = LEVEL_DEF=$(CURDIR)/$(call results,$(1))/$(2).def LEVEL_LEFS='$(l
   IMAGE=$(CURDIR)/build/$(1)/$(2).png IMAGE_WIDTH=$(image_width_$(1)) QT_QPA_PLATFORM=offscreen \
   openroad -exit -no_init scripts/layout_image.tcl > build/$(1)/$(2).image.log 2>&1
 
-.PHONY: all synth place cts route gds eco views signoff signoff-release-1-1 reports model ci-flow check-floorplan check-floorplan-bad-layer images clean
+.PHONY: all synth place cts route gds eco views signoff reports model ci-flow check-floorplan check-floorplan-bad-layer images clean
 all: place
 
 # synthesis
@@ -113,22 +112,17 @@ build/sram_libs/%.lib: $(lib_dir)/%.lib scripts/strip_power_groups.tcl
 	@mkdir -p $(dir $@)
 	tclsh scripts/strip_power_groups.tcl $< $@
 
-# every level from its netlist to GDS, the ECO on the routed top, then
-# sign-off, the partition first, and the project's own checks on the
-# signed-off layouts
+# every level from its netlist to GDS, then sign-off, the partition first,
+# and the project's own checks on the signed-off layouts
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-signoff: views eco-layout $(sram_libs)
+signoff: views eco-tl1_top $(sram_libs)
 	status=0; \
 	signoff run signoff/tl1_bank_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/tl1_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/tl1_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
-
-# release 1.1's top as it was signed off, before the ECO
-signoff-release-1-1: views eco-tl1_top $(sram_libs)
-	signoff run signoff/tl1_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # timing at both corners and congestion of the saved stages
 reports: $(addprefix reports-,$(LEVELS))
@@ -157,7 +151,7 @@ model:
 	$(MAKE) -C formal
 
 # a picture of each level's latest stage
-latest_stage = $(firstword $(foreach stage,8_function_eco 7_eco 3_place,$(if $(wildcard $(call results,$(1))/$(stage).def),$(stage))))
+latest_stage = $(firstword $(foreach stage,7_eco 3_place,$(if $(wildcard $(call results,$(1))/$(stage).def),$(stage))))
 
 images:
 	$(foreach level,$(LEVELS),$(if $(call latest_stage,$(level)),$(call layout_image,$(level),$(call latest_stage,$(level)));))

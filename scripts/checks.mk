@@ -4,9 +4,8 @@ export PYTHONDONTWRITEBYTECODE := 1
 checks := build/checks
 cases := tests/cases/checks
 
-# top under check, the ECO's; release 1.1's top is checked with
-# make own-checks top_signoff=tl1_top
-top_signoff := tl1_top_eco1
+# top under check
+top_signoff := tl1_top
 top_design := designs/$(top_signoff).json
 
 # last saved layout of a level, the most advanced first
@@ -41,9 +40,7 @@ $(checks_sim)/%.vcd: $(checks_sim)/bench.f
   check-four-state-bad check-macro-enables-bad check-gated-flops-bad check-slvt-bad check-utilization-bad \
   check-power-bad check-scan-shift-bad check-flat-timing-bad check-ir-map-bad
 
-own_checks := four-state macro-enables gated-flops slvt power utilization scan-shift flat-timing ir-map
-# the saturation testbench of the counters belongs to the ECO's sources
-own_checks += $(if $(filter-out tl1_top,$(top_signoff)),saturation)
+own_checks := four-state macro-enables gated-flops slvt power utilization scan-shift flat-timing ir-map saturation
 
 own-checks:
 	@passed=0; failed=0; \

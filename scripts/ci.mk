@@ -1,12 +1,12 @@
 # continuous integration: function checks of both levels, the partition through
 # placement with its floorplan checks, equivalence, the early sign-off of both
-# levels, and the ECO's function checks on its patched sources
+# levels, and the counters' saturation testbench
 ci_out := build/ci
 
 # threads of each sign-off run, of which two run side by side
 CI_JOBS ?= 4
 
-.PHONY: ci ci-function ci-early ci-eco
+.PHONY: ci ci-function ci-early ci-saturation
 ci:
 	scripts/ci.sh
 
@@ -35,13 +35,10 @@ ci-early: place-tl1_bank_group synth-tl1_top $(ci_sram_libs)
 	@mkdir -p $(ci_out)
 	@$(call signoff_pair,early,,--early build/tl1_top/synth.v,--early $(call results,tl1_bank_group)/3_place.def)
 
-# the ECO's configuration on the patched sources: lock, design description
-# and bench, then the saturation testbench on the patched RTL and on release
-# 1.1's, where it must fail
-ci-eco: $(ci_sram_libs) eco-sources
-	@mkdir -p $(ci_out)
+# the saturation testbench on the RTL, and on a copy whose counters wrap,
+# where it must fail
+ci-saturation:
 	status=0; \
-	signoff run signoff/tl1_top_eco1.toml --only lock,design,bench -j $(CI_JOBS) --out $(ci_out)/tl1_top_eco1.function || status=1; \
 	$(MAKE) --no-print-directory check-saturation || status=1; \
 	$(MAKE) --no-print-directory check-saturation-bad || status=1; \
 	exit $$status

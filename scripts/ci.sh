@@ -47,7 +47,7 @@ step flow make ci-flow
 step floorplan make check-floorplan
 step floorplan_bad_input make check-floorplan-bad-layer
 step early make ci-early
-step eco make ci-eco
+step saturation make ci-saturation
 
 echo "=== function"
 function_status=0

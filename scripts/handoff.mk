@@ -21,9 +21,8 @@ handoff_db = build/$(1)/orfs/results/asap7/$(1)/base/7_eco.odb
 handoff_top_libs = $(handoff_libs_$(1)) build/tl1_bank_group/views/tl1_bank_group_$(1).lib
 
 # The top's views come from the database of the top named by top_signoff,
-# which the own checks set. The ECO's database stays in the top's results.
+# which the own checks set.
 handoff_top_db_tl1_top := $(call handoff_db,tl1_top)
-handoff_top_db_tl1_top_eco1 := build/tl1_top/orfs/results/asap7/tl1_top/base/8_function_eco.odb
 handoff_top_db := $(or $(handoff_top_db_$(top_signoff)),build/$(top_signoff)/no_database)
 handoff_db_tl1_top := $(handoff_top_db)
 handoff_db_tl1_bank_group := $(call handoff_db,tl1_bank_group)
