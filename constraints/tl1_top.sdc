@@ -122,5 +122,10 @@ if {$mode eq "shift"} {
 # their reset synchronizers, so their arrival is bounded from the pin
 # instead of against a clock edge.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
+# ctrl_rst_n also forces axi_bvalid and axi_rvalid low, through one gate,
+# while the control logic is still waiting for its synchronized reset. That
+# fall must reach the pins within 400 ps. The timer takes the outputs'
+# external delay of 1100 ps off a max delay, so the bound is 1500.
+set_max_delay 1500 -ignore_clock_latency -from [get_ports ctrl_rst_n] -to [get_ports {axi_bvalid axi_rvalid}]
 # the synchronizer's first stage may sample either value, so no hold applies
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]

@@ -20,7 +20,7 @@ module tl1_admit (
   output logic          start_valid,
   output logic [1:0]    start_port,
   output logic [11:0]   start_entry,
-  output logic [263:0]  start_quad,
+  output logic [267:0]  start_quad,
   input  logic [11:0]   sel_entry,
   input  logic          sel_busy,
   input  logic          sel_live,
@@ -34,6 +34,7 @@ module tl1_admit (
   input  logic [11:0]   wb_entry,
   input  logic [3:0]    wb_line_done,
   input  logic [15:0]   wb_texel_done,
+  input  logic [3:0]    wb_line_alloc,
   input  logic          enter_valid,
   output logic          admit_idle
 );
@@ -101,6 +102,7 @@ module tl1_admit (
   logic [ENTRIES-1:0][QUAD_BITS-1:0] entry_quad;
   logic [ENTRIES-1:0][3:0]       entry_line_done;
   logic [ENTRIES-1:0][15:0]      entry_texel_done;
+  logic [ENTRIES-1:0][3:0]       entry_line_alloc;
   logic [ENTRIES-1:0]            entry_multi;
 
   // admission state
@@ -305,6 +307,7 @@ module tl1_admit (
     logic                 multi;
     logic [3:0]           line_done;
     logic [15:0]          texel_done;
+    logic [3:0]           line_alloc;
 
     tl1_clock_gate u_quad_gate (
       .clk         (clk),
@@ -329,9 +332,11 @@ module tl1_admit (
       if (entry_write[e]) begin
         line_done <= '0;
         texel_done <= '0;
+        line_alloc <= '0;
       end else begin
         line_done <= wb_line_done;
         texel_done <= wb_texel_done;
+        line_alloc <= wb_line_alloc;
       end
     end
 
@@ -339,6 +344,7 @@ module tl1_admit (
     assign entry_multi[e] = multi;
     assign entry_line_done[e] = line_done;
     assign entry_texel_done[e] = texel_done;
+    assign entry_line_alloc[e] = line_alloc;
   end
 
   // quad that starts select: the ready port's pins, or a replaying port's head entry
@@ -350,7 +356,8 @@ module tl1_admit (
     start_quad = '0;
     if (replay_planned) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        start_quad = start_quad | ({264{replay_entry[e]}} & {entry_texel_done[e], entry_line_done[e], entry_quad[e]});
+        start_quad = start_quad | ({268{replay_entry[e]}}
+                                   & {entry_line_alloc[e], entry_texel_done[e], entry_line_done[e], entry_quad[e]});
       end
     end else begin
       for (int p = 0; p < PORTS; p++) begin

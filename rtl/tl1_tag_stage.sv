@@ -7,7 +7,7 @@ module tl1_tag_stage (
   input  logic          start_valid,
   input  logic [1:0]    start_port,
   input  logic [11:0]   start_entry,
-  input  logic [263:0]  start_quad,
+  input  logic [267:0]  start_quad,
   output logic [11:0]   sel_entry,
   output logic          sel_busy,
   output logic          sel_live,
@@ -21,6 +21,7 @@ module tl1_tag_stage (
   output logic [11:0]   wb_entry,
   output logic [3:0]    wb_line_done,
   output logic [15:0]   wb_texel_done,
+  output logic [3:0]    wb_line_alloc,
   input  logic          admit_idle,
 
   // miss table
@@ -74,7 +75,7 @@ module tl1_tag_stage (
 
   // quad in select
   logic             sel_clk;
-  logic [263:0]     sel_quad;
+  logic [267:0]     sel_quad;
 
   tl1_clock_gate u_sel_gate (
     .clk         (clk),
@@ -336,6 +337,7 @@ module tl1_tag_stage (
   logic [3:0][31:0]      cmp_addr;
   logic [3:0]            cmp_line_valid;
   logic [3:0]            cmp_old_line_done;
+  logic [3:0]            cmp_old_line_alloc;
   logic [15:0][6:0]      cmp_texel;
   logic [15:0]           cmp_old_texel_done;
   logic [3:0][3:0]       cmp_bank;
@@ -369,6 +371,7 @@ module tl1_tag_stage (
     cmp_addr <= sel_addr;
     cmp_line_valid <= sel_line_valid;
     cmp_old_line_done <= sel_line_done;
+    cmp_old_line_alloc <= sel_quad[267:264];
     cmp_texel <= sel_quad[243:132];
     cmp_old_texel_done <= sel_quad[263:248];
     cmp_bank <= pre_bank;
@@ -496,6 +499,32 @@ module tl1_tag_stage (
     unique_line = active & ~duplicate;
   end
 
+  // reservation for a deferred line
+  // One port at a time holds it, for the line that its head quad could not
+  // resolve. Quads of other ports may then neither hit nor allocate in that
+  // line's set, and, once the holder has also lacked a miss table entry, may
+  // not allocate at all, so that the ways and entries released reach it.
+  logic [3:0]      starving;
+  logic [3:0][7:0] starve_place;
+  logic [3:0]      starve_entry;
+  logic            reserve_valid;
+  logic [1:0]      reserve_port;
+  logic [7:0]      reserve_place;
+  logic            reserve_entry;
+  logic [3:0]      blocked;
+  logic            alloc_blocked;
+  logic [3:0]      open_line;
+
+  always_comb begin
+    reserve_place = starve_place[reserve_port];
+    reserve_entry = starve_entry[reserve_port];
+    for (int l = 0; l < 4; l++) begin
+      blocked[l] = reserve_valid && cmp_port != reserve_port && cmp_addr[l][7:0] == reserve_place;
+    end
+    alloc_blocked = reserve_valid && reserve_entry && cmp_port != reserve_port;
+    open_line = unique_line & ~blocked;
+  end
+
   // victim and miss table entry of each line
   logic [3:0]      hit_line;
   logic [3:0]      miss_line;
@@ -522,15 +551,15 @@ module tl1_tag_stage (
     logic       before_two;
     logic       before_three;
     for (int l = 0; l < 4; l++) begin
-      hit_line[l] = unique_line[l] && (hit_way[l][0] || hit_way[l][1]);
-      miss_line[l] = unique_line[l] && !hit_way[l][0] && !hit_way[l][1];
+      hit_line[l] = open_line[l] && (hit_way[l][0] || hit_way[l][1]);
+      miss_line[l] = open_line[l] && !hit_way[l][0] && !hit_way[l][1];
     end
 
     for (int l = 0; l < 4; l++) begin
       for (int w = 0; w < 2; w++) begin
         quad_ref[w] = 1'b0;
         for (int m = 0; m < 4; m++) begin
-          if (unique_line[m] && cmp_same_set[l][m] && hit_way[m][w]) begin
+          if (open_line[m] && cmp_same_set[l][m] && hit_way[m][w]) begin
             quad_ref[w] = 1'b1;
           end
         end
@@ -563,7 +592,7 @@ module tl1_tag_stage (
     end
 
     for (int k = 0; k < 4; k++) begin
-      entry_open[k] = mt_free_count > 5'(k);
+      entry_open[k] = mt_free_count > 5'(k) && !alloc_blocked;
     end
 
     // entry n of this cycle is free when more than n entries are
@@ -660,6 +689,57 @@ module tl1_tag_stage (
     cmp_defer = cmp_valid && remain;
   end
 
+  // lines that this pass leaves unresolved
+  logic [3:0] lacking;
+  logic       lacking_entry;
+  logic [7:0] lacking_place;
+
+  always_comb begin
+    lacking = unique_line & ~resolved_unique;
+    lacking_entry = (want & ~alloc) != '0;
+    lacking_place = '0;
+    for (int l = 3; l >= 0; l--) begin
+      if (lacking[l]) begin
+        lacking_place = cmp_addr[l][7:0];
+      end
+    end
+  end
+
+  // a port starves from a pass that leaves a line unresolved until one that
+  // leaves none, and the reservation goes round the starving ports in turn
+  function automatic logic [1:0] next_port(input logic [3:0] request, input logic [1:0] last);
+    logic [1:0] index;
+    logic [1:0] pick;
+    pick = last;
+    for (int k = 4; k >= 1; k--) begin
+      index = last + 2'(k);
+      if (request[index]) begin
+        pick = index;
+      end
+    end
+    return pick;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      starving <= '0;
+      reserve_valid <= 1'b0;
+      reserve_port <= '0;
+    end else begin
+      if (cmp_valid) begin
+        starving[cmp_port] <= lacking != '0;
+      end
+      if (reserve_valid) begin
+        if (!starving[reserve_port]) begin
+          reserve_valid <= 1'b0;
+        end
+      end else if (starving != '0) begin
+        reserve_valid <= 1'b1;
+        reserve_port <= next_port(starving, reserve_port);
+      end
+    end
+  end
+
   // next enter register
   logic         next_enter_valid;
   logic [15:0]  next_enter_wait;
@@ -702,6 +782,9 @@ module tl1_tag_stage (
   logic [3:0][15:0] line_texels;
   logic [3:0]       enter_resolved;
   logic [3:0]       enter_alloc;
+  logic [3:0]       done_alloc;
+  logic [3:0]       line_finished;
+  logic [3:0]       line_missed;
 
   tl1_clock_gate u_enter_gate (
     .clk         (clk),
@@ -720,6 +803,13 @@ module tl1_tag_stage (
     wb_entry <= cmp_entry;
     done_lines <= cmp_old_line_done;
     done_texels <= cmp_old_texel_done | cmp_texel_zero;
+    done_alloc <= cmp_old_line_alloc;
+    for (int p = 0; p < 4; p++) begin
+      if (cmp_port == 2'(p) && lacking != '0) begin
+        starve_place[p] <= lacking_place;
+        starve_entry[p] <= (starving[p] && starve_entry[p]) || lacking_entry;
+      end
+    end
     for (int l = 0; l < 4; l++) begin
       for (int t = 0; t < 16; t++) begin
         line_texels[l][t] <= cmp_texel_need[t] && texel_line[t] == 2'(l);
@@ -747,9 +837,10 @@ module tl1_tag_stage (
       last_alloc_toggle <= {4{cmp_valid}} & toggle;
       enter_resolved <= {4{cmp_valid}} & resolved;
       enter_alloc <= {4{cmp_valid}} & alloc;
-      hit_inc <= 3'(enter_resolved[0] && !enter_alloc[0]) + 3'(enter_resolved[1] && !enter_alloc[1])
-                 + 3'(enter_resolved[2] && !enter_alloc[2]) + 3'(enter_resolved[3] && !enter_alloc[3]);
-      miss_inc <= 3'(enter_alloc[0]) + 3'(enter_alloc[1]) + 3'(enter_alloc[2]) + 3'(enter_alloc[3]);
+      hit_inc <= 3'(line_finished[0] && !line_missed[0]) + 3'(line_finished[1] && !line_missed[1])
+                 + 3'(line_finished[2] && !line_missed[2]) + 3'(line_finished[3] && !line_missed[3]);
+      miss_inc <= 3'(line_finished[0] && line_missed[0]) + 3'(line_finished[1] && line_missed[1])
+                  + 3'(line_finished[2] && line_missed[2]) + 3'(line_finished[3] && line_missed[3]);
     end
   end
 
@@ -760,9 +851,12 @@ module tl1_tag_stage (
       texels_taken[t] = enter_fields[((t % 4) * 4 + t / 4) * 14 + 13];
     end
     wb_texel_done = done_texels | texels_taken;
+    wb_line_alloc = done_alloc | enter_alloc;
     for (int l = 0; l < 4; l++) begin
-      wb_line_done[l] = done_lines[l] || (enter_resolved[l] && (line_texels[l] & ~texels_taken) == '0);
+      line_finished[l] = enter_resolved[l] && (line_texels[l] & ~texels_taken) == '0;
+      wb_line_done[l] = done_lines[l] || line_finished[l];
     end
+    line_missed = wb_line_alloc;
   end
 
   // allocations, packed from 0
@@ -919,7 +1013,55 @@ module tl1_tag_stage (
     pipe_empty = admit_idle && !sel_busy && !cmp_valid && !enter_valid;
   end
 
+  // progress of the reserved line
+  // A way of the reserved set is free when no slot, miss table entry or
+  // enter register names it. From then on, with a free entry where the holder
+  // lacked one and a free slot, the holder's next pass must resolve the line.
+  localparam int RESERVE_LIMIT = 64;
+
+  logic [1:0] reserve_way_held;
+  logic [6:0] reserve_wait;
+  logic       reserve_open;
+
+  always_comb begin
+    logic [8:0] line_slot;
+    for (int w = 0; w < 2; w++) begin
+      line_slot = {reserve_place[1:0], reserve_place[7:2], 1'(w)};
+      reserve_way_held[w] = 1'b0;
+      for (int a = 0; a < 8; a++) begin
+        for (int n = 0; n < 4; n++) begin
+          if (slot_valid[a] && slot_line_valid[a*4+n] && slot_line_slot[(a*4+n)*9 +: 9] == line_slot) begin
+            reserve_way_held[w] = 1'b1;
+          end
+        end
+      end
+      for (int e = 0; e < 16; e++) begin
+        if (mt_valid[e] && mt_line_slot[e*9 +: 9] == line_slot) begin
+          reserve_way_held[w] = 1'b1;
+        end
+      end
+      for (int n = 0; n < 4; n++) begin
+        if (enter_valid && enter_line_valid[n] && enter_line_slot[n*9 +: 9] == line_slot) begin
+          reserve_way_held[w] = 1'b1;
+        end
+      end
+    end
+    reserve_open = reserve_valid && reserve_way_held != 2'b11 && (!reserve_entry || mt_free_count != '0)
+                   && slot_valid != 8'hff
+                   && !(cmp_valid && cmp_port == reserve_port && !(lacking != '0 && lacking_place == reserve_place));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !reserve_open) begin
+      reserve_wait <= '0;
+    end else if (reserve_wait != '1) begin
+      reserve_wait <= reserve_wait + 7'd1;
+    end
+  end
+
   // invariants
+  reserve_progress: assert property (@(posedge clk) !checks_on || rst || reserve_wait < 7'(RESERVE_LIMIT))
+    else $error("reserved line of port %0d still unresolved %0d cycles after a way was free", reserve_port, reserve_wait);
   start_on_free_select: assert property (@(posedge clk) !checks_on || rst || !start_valid || last_round)
     else $error("quad started while select still has lookups");
   tag_clear_idle: assert property (@(posedge clk) !checks_on || rst || !tag_clear_valid || !sel_busy && !cmp_valid)

@@ -86,6 +86,8 @@ module tl1_top #(
   logic        awready_reg;
   logic        wready_reg;
   logic        arready_reg;
+  logic        bvalid_reg;
+  logic        rvalid_reg;
 
   tl1_ctrl_regs u_ctrl_regs (
     .ctrl_clk         (ctrl_clk),
@@ -99,13 +101,13 @@ module tl1_top #(
     .axi_wready       (wready_reg),
     .axi_wdata        (axi_wdata),
     .axi_wstrb        (axi_wstrb),
-    .axi_bvalid       (axi_bvalid),
+    .axi_bvalid       (bvalid_reg),
     .axi_bready       (axi_bready),
     .axi_bresp        (axi_bresp),
     .axi_arvalid      (axi_arvalid),
     .axi_arready      (arready_reg),
     .axi_araddr       (axi_araddr),
-    .axi_rvalid       (axi_rvalid),
+    .axi_rvalid       (rvalid_reg),
     .axi_rready       (axi_rready),
     .axi_rdata        (axi_rdata),
     .axi_rresp        (axi_rresp),
@@ -125,6 +127,12 @@ module tl1_top #(
   assign axi_awready = awready_reg & ~ctrl_hold;
   assign axi_wready = wready_reg & ~ctrl_hold;
   assign axi_arready = arready_reg & ~ctrl_hold;
+
+  // The response valids fall with the reset pin itself, since AXI wants them
+  // low for the whole reset and their registers clear only once the
+  // synchronizer has passed the reset on.
+  assign axi_bvalid = bvalid_reg & ctrl_rst_n;
+  assign axi_rvalid = rvalid_reg & ctrl_rst_n;
 
   // core control
   logic [2:0] hit_inc;
@@ -174,7 +182,7 @@ module tl1_top #(
   logic         start_valid;
   logic [1:0]   start_port;
   logic [11:0]  start_entry;
-  logic [263:0] start_quad;
+  logic [267:0] start_quad;
   logic [11:0]  sel_entry;
   logic         sel_busy;
   logic         sel_live;
@@ -188,6 +196,7 @@ module tl1_top #(
   logic [11:0]  wb_entry;
   logic [3:0]   wb_line_done;
   logic [15:0]  wb_texel_done;
+  logic [3:0]   wb_line_alloc;
   logic         enter_valid;
   logic         admit_idle;
 
@@ -221,6 +230,7 @@ module tl1_top #(
     .wb_entry        (wb_entry),
     .wb_line_done    (wb_line_done),
     .wb_texel_done   (wb_texel_done),
+    .wb_line_alloc   (wb_line_alloc),
     .enter_valid     (enter_valid),
     .admit_idle      (admit_idle)
   );
@@ -272,6 +282,7 @@ module tl1_top #(
     .wb_entry         (wb_entry),
     .wb_line_done     (wb_line_done),
     .wb_texel_done    (wb_texel_done),
+    .wb_line_alloc    (wb_line_alloc),
     .admit_idle       (admit_idle),
     .mt_valid         (mt_valid),
     .mt_line_slot     (mt_line_slot),
