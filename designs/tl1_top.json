@@ -51,7 +51,9 @@
       "+test=random +seed=2",
       "+test=resets",
       "+test=control",
-      "+test=hazards"
+      "+test=hazards",
+      "+test=starvation",
+      "+test=pass_counts,control_reset_valids"
     ]
   },
   "spec": "doc/plan.rst",
