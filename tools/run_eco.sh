@@ -24,6 +24,11 @@ export FILL_CELLS="$(value FILL_CELLS)"
 # a level may repair hold on the routed database to a margin of its own
 eco_hold=$(value ECO_HOLD_SLACK_MARGIN)
 export HOLD_SLACK_MARGIN=${eco_hold:-$(value HOLD_SLACK_MARGIN)}
+# and may keep setup slack in hand while it does
+eco_hold_setup=$(value ECO_HOLD_SETUP_MARGIN)
+if [ -n "$eco_hold_setup" ]; then
+  export ECO_HOLD_SETUP_MARGIN=$eco_hold_setup
+fi
 export SETUP_SLACK_MARGIN=$(value SETUP_SLACK_MARGIN)
 export DONT_USE_CELLS="$DONT_USE"
 export ECO_SLOW_LIBS="$(value SLOW_LIB_FILES)"
