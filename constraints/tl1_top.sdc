@@ -84,8 +84,9 @@ if {$mode eq "shift"} {
     set_input_delay {*}$control -max 3000 $ports
     set_input_delay {*}$control -min 0 $ports
   }
+  set axi_out_max 3000
   foreach ports [list $axi_out $scan_control_out] {
-    set_output_delay {*}$control -max 3000 $ports
+    set_output_delay {*}$control -max $axi_out_max $ports
     set_output_delay {*}$control -min 0 $ports
   }
 } else {
@@ -104,7 +105,8 @@ if {$mode eq "shift"} {
 
   set_input_delay {*}$control -max 1100 $axi_in
   set_input_delay {*}$control -min 0 $axi_in
-  set_output_delay {*}$control -max 1100 $axi_out
+  set axi_out_max 1100
+  set_output_delay {*}$control -max $axi_out_max $axi_out
   set_output_delay {*}$control -min 0 $axi_out
 
   set_input_delay {*}$core -max 222 $scan_core_in
@@ -125,7 +127,8 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
 # ctrl_rst_n also forces axi_bvalid and axi_rvalid low, through one gate,
 # while the control logic is still waiting for its synchronized reset. That
 # fall must reach the pins within 400 ps. The timer takes the outputs'
-# external delay of 1100 ps off a max delay, so the bound is 1500.
-set_max_delay 1500 -ignore_clock_latency -from [get_ports ctrl_rst_n] -to [get_ports {axi_bvalid axi_rvalid}]
+# external delay off a max delay, so the bound adds it back.
+set_max_delay [expr {400 + $axi_out_max}] -ignore_clock_latency -from [get_ports ctrl_rst_n] \
+  -to [get_ports {axi_bvalid axi_rvalid}]
 # the synchronizer's first stage may sample either value, so no hold applies
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]

@@ -66,6 +66,12 @@ set recover [file join [file dirname [info script]] vt_recover_[$block getName].
 if {[file exists $recover]} {
   source $recover
 }
+# A level may first repair hold with setup slack kept in hand, so that an
+# input shared by a setup path and a hold path is padded on its hold branch.
+# The ends that this leaves are then repaired as usual.
+if {[info exists ::env(ECO_HOLD_SETUP_MARGIN)]} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Only new and resized cells may move. Every cell that was routed in place is

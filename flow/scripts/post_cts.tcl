@@ -566,5 +566,42 @@ puts [format "clock %s: mean latency %.1f ps at SS, %.1f ps at FF" $latest_clock
   [mean_clock_arrival $latest_clock slow] [mean_clock_arrival $latest_clock fast]]
 
 repair_timing_helper
+
+# Input ports keep a buffer
+# Setup repair may take out the only buffer behind an input (top run 71 left
+# rst_n wired straight to its synchronizer), and sign-off wants a buffer
+# between every port and the logic. At the top, a port with no buffer among
+# its loads gets one in front of them all, which later repairs leave in
+# place. The partition is left as it was signed off.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [expr {$::env(DESIGN_NAME) eq "tl1_top" ? [$block getBTerms] : {}}] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+    continue
+  }
+  set loads {}
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]] || [string match HB* [$master getName]]} {
+      set buffered 1
+    }
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  if {$buffered || ![llength $loads]} {
+    continue
+  }
+  regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ name
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads \
+    -buffer_name ${name}_port -net_name ${name}_port]
+  set_dont_touch [get_cells [cell_name $buffer]]
+  puts "ports: [$bterm getName] gets a buffer before [llength $loads] loads"
+}
+
 detailed_placement
 check_placement -verbose

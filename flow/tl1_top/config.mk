@@ -50,11 +50,18 @@ export PRE_CTS_TCL = $(flow_root)/flow/scripts/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_root)/flow/scripts/post_cts.tcl
 # Hold is repaired before routing only where it misses by more than 40 ps,
-# and to 5 ps on the routed database, where the wires are known. With a
+# and to 10 ps on the routed database, where the wires are known. With a
 # margin of 5 ps at both, the routed top held 8,236 hold buffers (top run
-# 33); with these margins, 4,883 (top run 37).
+# 33); with -40 and 5 ps, 4,883 (top run 37). In top run 71 the request
+# inputs left the routed repair at 5 ps, came out of its rerouting at
+# 1.2 ps and read -3.0 ps at sign-off, so the routed repair aims 12 ps. The
+# repair had also made the inputs' shared buffers delay cells, which left
+# the paths from the same inputs to the ready logic 6.8 ps of setup, so it
+# first pads hold with the setup margin kept in hand (top run 73 left two
+# ends at -6 ps that way), then repairs the rest as before.
 export HOLD_SLACK_MARGIN = -40
-export ECO_HOLD_SLACK_MARGIN = 5
+export ECO_HOLD_SLACK_MARGIN = 12
+export ECO_HOLD_SETUP_MARGIN = 20
 # Setup is repaired to 20 ps, since the aim at sign-off is 2% of the period
 # (22 ps), and sign-off's extraction read the routed top's setup 5 ps higher
 # than the flow's own extraction did (top run 29: +29.7 ps at sign-off
