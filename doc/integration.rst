@@ -66,21 +66,23 @@ Clocks
 
 ``clk`` runs at 1.111 ns. ``ctrl_clk`` is divided from the core clock
 outside the block and runs at 2.222 ns, each of its rising edges coinciding
-with every other rising edge of ``clk``. At the pins of every copy, a rising
-edge of ``ctrl_clk`` must arrive within 25 ps of the coinciding ``clk``
-edge, early or late, at every corner. The block's constraints add these
-25 ps as uncertainty between the two clocks, and the crossings between them
-are timed as synchronous paths. A larger offset breaks the hold of
-control-to-core paths, which the block's Liberty view cannot show. Both
-clocks must run while a reset is asserted and when it is released. In the
-shift mode both run at 10 ns.
+with every other rising edge of ``clk``. The chip balances ``clk`` at each
+copy's pin with the insertion delay of the Liberty view, and delivers
+``ctrl_clk`` to each copy's pin within 25 ps of the coinciding ``clk`` edge
+at that pin, early or late, at every corner, whatever insertion delays the
+views give the two pins. The block's constraints add these 25 ps as
+uncertainty between the two clocks, and the crossings between them are
+timed as synchronous paths. A larger offset breaks the hold of paths
+between the two clocks in either direction (control to core, and core to
+control, such as the core reset state and the counters into ``axi_rdata``),
+which the views cannot show. Both clocks must run while a reset is
+asserted and when it is released. In the shift mode both run at 10 ns.
 
 The Liberty views carry the insertion delay of the block's own trees as the
-clock tree paths of each clock pin, so the chip balances each copy's clock
-pins like any other leaf. The table gives the least and the largest
-insertion delay that the model gives for a rising edge at an ideal clock
-pin, over every register of the block, those of the partitions included.
-The spread is the difference between the two.
+clock tree paths of each clock pin. The table gives the least and the
+largest insertion delay that the model gives for a rising edge at an ideal
+clock pin, over every register of the block, those of the partitions
+included. The spread is the difference between the two.
 
 .. include:: generated/integration_tables.rst
    :start-after: .. clock pins table
@@ -273,9 +275,12 @@ partition and its views are release 1.1's. Against release 1.1's hand-off:
 What the chip must provide
 --------------------------
 
-* ``clk`` and ``ctrl_clk`` at every copy, balanced as leaves with the
-  insertion delay of the Liberty view, ``ctrl_clk`` within 25 ps of the
-  coinciding ``clk`` edge, and both running through every reset.
+* ``clk`` at every copy's pin, balanced with the insertion delay of the
+  Liberty view, and ``ctrl_clk`` at that pin within 25 ps of the coinciding
+  ``clk`` edge at every corner, whatever insertion delays the views give
+  the two pins, both running through every reset. A larger offset breaks
+  the hold of paths between the two clocks in either direction, which the
+  views cannot show.
 * ``rst_n`` and ``ctrl_rst_n``, each asserted for at least four cycles of
   its clock, with each neighbour reset with the domain behind it.
 * Port timing within the budgets above, with at most the drive of a

@@ -26,11 +26,12 @@ port            dir  width  meaning
 
 Both clocks must run while either reset is asserted and when it is
 released. A reset must stay asserted for at least four cycles of its own
-clock. ``ret_valid``, ``miss_valid``, ``axi_bvalid`` and ``axi_rvalid`` are
-not masked while a reset passes the synchronizer and can be high in its
-first four cycles, so a shorter reset can release a neighbour while one of
-them still shows a transfer from before the reset. The behaviour of each
-reset is given under Resets.
+clock. ``axi_bvalid`` and ``axi_rvalid`` are gated by ``ctrl_rst_n`` itself
+and are low while it is asserted. ``ret_valid`` and ``miss_valid`` are not
+masked while ``rst_n`` passes the synchronizer and can be high in its first
+four cycles, so a shorter reset can release a neighbour while one of them
+still shows a transfer from before the reset. The behaviour of each reset
+is given under Resets.
 
 Quad requests
 -------------
@@ -100,7 +101,9 @@ a select {valid, l, j, i} whose valid bit is set and whose line l is valid,
 it equals bits ``q*128 + i*32 +: 32`` of beat j of the fill of line l. In
 every other case it is zero. The fill is the one for the miss that brought
 the line into the cache, which was sent after the last invalidate or core
-reset that ended before the quad was accepted.
+reset that ended before the quad was accepted. A quad served in several
+passes can take the texels of one line from different fills of that line,
+each of which meets this rule.
 
 Every accepted quad is presented exactly once, in one cycle, with
 ``ret_valid[p]`` high for that cycle. The quads of one port are presented
@@ -130,7 +133,8 @@ high, unless a core reset intervenes. After each handshake ``miss_valid`` is
 low for at least one cycle, so the port carries at most one miss every two
 cycles, which is more than the fills can follow. The sink may hold
 ``miss_ready`` low for any time. Misses are sent in the order in which they
-were allocated.
+were allocated, and the misses of one quad are allocated in the order of
+its lines.
 
 A miss is outstanding from its handshake until the fourth beat of its fill
 has been transferred. At most 16 misses are outstanding, and no two of them
@@ -201,8 +205,9 @@ and data may arrive in either order or together, and the write is carried
 out once both have been taken. The slave takes one write and one read at a
 time, so it takes no new write address or data until the response of the
 previous write has been accepted, and no new read address until the
-previous read data has been accepted. The write response is presented in a
-cycle after both parts have been taken. The read data is presented in the
+previous read data has been accepted. The write response is presented in
+the cycle after the write is carried out, which is the cycle after its last
+part is taken. The read data is presented in the
 cycle after the read address is taken, from a registered multiplexer. The
 response is OKAY (``2'b00``) or SLVERR (``2'b10``), and read data is zero
 with SLVERR.
@@ -269,13 +274,15 @@ Control registers
      - 31:0
      - RW
      - 0
-     - line lookups that sent no miss, cleared by any write
+     - valid lines of accepted quads that allocated no miss, cleared by any
+       write
    * - ``0x014``
      - ``MISS_COUNT``
      - 31:0
      - RW
      - 0
-     - line lookups that sent a miss, cleared by any write
+     - valid lines of accepted quads that allocated a miss, cleared by any
+       write
    * - ``0x018``
      - ``REPLAY_COUNT``
      - 31:0
@@ -311,8 +318,9 @@ PORT_ENABLE
 
 A port whose bit is cleared gives no ``req_ready`` from the third core
 cycle after the write response is accepted, and the quads that it accepted
-before are all presented. A port whose bit is set takes quads again as soon
-as the write has reached the core domain.
+before are all presented. A port whose bit is set counts as enabled for
+``req_ready`` no later than the third core cycle after the write response
+is accepted.
 
 INVALIDATE
 ~~~~~~~~~~
@@ -321,11 +329,13 @@ Writing 1 to bit 0 starts an invalidate, and writing 0 has no effect. From
 the third core cycle after the write response is accepted, no port gets
 ``req_ready`` until the invalidate ends. The quads accepted before are all
 presented, and every miss sent before is filled, which needs the fill
-source to go on delivering. The valid bits of all 512 lines are then
-cleared in 64 core cycles, and acceptance resumes. Bit 0 reads 1 in every
+source to go on delivering. The valid bits of all 512 lines are cleared in
+64 core cycles, starting once every quad accepted before has been granted
+and every miss sent before is filled, and acceptance then resumes. Bit 0 reads 1 in every
 read whose address is taken after the write response and before the clear
-ends. A quad accepted after the invalidate is served only from lines whose
-misses were sent after the write. A write of 1 while bit 0 reads 1 is
+ends. A quad accepted from the third core cycle after the write response
+is accepted is served only from lines whose misses were sent after the
+write's last part was taken. A write of 1 while bit 0 reads 1 is
 absorbed into the running invalidate. An invalidate answered OKAY is still
 dropped when a core reset reaches the core domain before it does, which can
 happen when ``rst_n`` falls shortly before the write's address is taken and
@@ -335,11 +345,12 @@ line is served afterwards from a fill sent before the write.
 Counters
 ~~~~~~~~
 
-Each valid line of an accepted quad counts once, in ``HIT_COUNT`` or in
-``MISS_COUNT``, when the tag stage resolves it. It counts as a miss if it
-allocated a miss, and otherwise as a hit, which includes a line that waits
-on a miss already outstanding and a line that repeats an earlier line of
-its quad. ``REPLAY_COUNT`` counts, in every core cycle, each slot that was
+Each valid line of an accepted quad counts once over all passes of its
+quad, in ``HIT_COUNT`` or in ``MISS_COUNT``, in the pass of the tag stage
+that resolves it and takes its last texel. It counts as a miss if any pass
+allocated a miss for it, and otherwise as a hit, which includes a line that
+waits on a miss already outstanding and a line that repeats an earlier line
+of its quad. ``REPLAY_COUNT`` counts, in every core cycle, each slot that was
 eligible for a grant and was not granted, whether it lost to an older slot
 or to a fill write, so it grows by at most four per cycle.
 
@@ -348,10 +359,11 @@ core reset. A counter saturates at ``0xFFFFFFFF``. An increment that would
 carry it past that value leaves it at ``0xFFFFFFFF``, and it holds that
 value under further increments until a write or a core reset clears it. A
 profiling read that comes late therefore shows that the count overflowed
-instead of a small number. Releases 1.0 and 1.1 wrap to zero instead,
-modulo 2^32. A read returns all 32 bits from one core cycle. A write of any
-value clears the counter at one core clock edge between the write's
-handshake and the second core cycle after its response is accepted. The
+instead of a small number. A read returns the value held in the core cycle
+that ends with the rising edge at which its address is taken. A write of
+any value clears the counter at one core clock edge between the later of
+the write's address and data handshakes and the second core cycle after its
+response is accepted. The
 increment of that cycle is dropped, so the counter then holds only the
 events of later cycles. A read whose address is taken after the response
 never includes an event from before the write's handshake.
@@ -361,7 +373,9 @@ Resets
 
 Each domain can be reset alone. The table gives what the ports do from the
 assertion of each reset until it has ended. Edges are rising edges of the
-domain's own clock, counted from the assertion of its reset.
+domain's own clock, counted from the assertion of its reset, and an output
+that is low from edge N is low in the cycle that ends with edge N and in
+every later cycle.
 
 .. list-table::
    :header-rows: 1
@@ -391,8 +405,9 @@ domain's own clock, counted from the assertion of its reset.
    * - control port
      - Answers, as the register table gives. A request that reaches the
        core domain while it is in reset is dropped.
-     - ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low from the
-       third edge and rise within eight control cycles after
+     - ``axi_bvalid`` and ``axi_rvalid`` are low while ``ctrl_rst_n`` is
+       low. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low
+       from the third edge and rise within eight control cycles after
        ``ctrl_rst_n`` rises. Address and data already taken are discarded
        and get no response. A write whose response was not accepted before
        the reset may or may not have taken effect.
@@ -452,7 +467,22 @@ Where requests meet
        outstanding misses or quads in the tag stage.
      - The line is deferred and its quad retried until a way is released.
        The miss is sent and counted then. Later quads of the same port are
-       presented after it, and quads of other ports pass it.
+       presented after it, and quads of other ports pass it unless the
+       reservation below holds them back.
+   * - A line misses while every miss table entry is in use.
+     - As for a set with no free way: the line is deferred and its quad
+       retried until an entry is freed.
+   * - A quad's line has been deferred, and other quads keep its set's ways
+       or the miss table's entries in use.
+     - One port at a time, in round-robin order among the ports whose last
+       pass left a line deferred, holds a reservation for its first
+       deferred line. Lines of other ports' quads in that line's set are
+       then deferred as well, and once the holder has lacked a miss table
+       entry, so is every miss of another port. The reserved line is
+       resolved no later than 64 cycles after a way of its set is held by
+       no slot, outstanding miss or quad in the enter stage while a slot is
+       free and, where it lacked an entry, an entry is free. The
+       reservation then passes on.
    * - A fill write and a read need the same bank in one cycle.
      - The fill write goes first and the read is retried in the next cycle,
        counting one replay. A slot that has lost once to a fill write does
