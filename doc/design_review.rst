@@ -768,3 +768,63 @@ leaves the path from the counter to ``axi_rdata`` as it was; and scan shift
 does not pass through the changed logic, since the counters' flops keep
 their cells, scan inputs, scan enable and clock, and the gates keep their
 enable and test enable nets.
+
+Function faults of release 1.2
+------------------------------
+
+Three rules of the specification did not hold in release 1.2, all in the
+top's own logic. The mends change the admission entries, the tag stage and
+the top, so the top is laid out again from its RTL. Each row's bench run
+fails on release 1.2's RTL and passes on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR56
+     - A line deferred for want of a way waits for ever while another port
+       keeps both ways of its set referenced (X = ``0x104`` and
+       Y = ``0x204`` hit in turn on port 0, Z = ``0x304`` on port 3): each
+       slot releases its way when granted, but the next quad of port 0 is
+       already in compare or enter, and nothing keeps a released way for
+       Z. A line deferred for want of a miss table entry depends on the
+       same race.
+     - serious
+     - A reservation, held by one starving port at a time in round-robin
+       order, defers the lines of other ports' quads in the holder's set
+       and, once the holder has lacked an entry, their misses. An
+       assertion bounds the holder's wait once a way and an entry are
+       free (64 cycles).
+     - Bench run ``starvation`` (one port, three ports, a full miss
+       table), the assertion ``reserve_progress`` in every run.
+   * - DR57
+     - A quad served in several passes counted a line again in each pass
+       that looked it up, because a resolved line whose texels were not
+       all taken is looked up again (two rows of one bank: 3 hits for 2
+       lines; four rows: 10 for 4), and a line fetched again between
+       passes counted as a miss twice.
+     - moderate
+     - A line counts once, in the pass that finishes it, as a miss if any
+       pass allocated a miss for it. The ingress entry keeps a mask of the
+       lines that allocated.
+     - Bench run ``pass_counts,control_reset_valids`` (two to four rows,
+       a miss behind and ahead of a hit, a line fetched again between
+       passes).
+   * - DR58
+     - ``axi_bvalid`` and ``axi_rvalid`` came from registers that the
+       synchronized reset clears at the fourth control edge, so a held
+       response stayed valid for up to four cycles of a control reset,
+       against AXI's rule that a slave drives them low during reset.
+     - moderate
+     - Both outputs are gated by ``ctrl_rst_n``. The path from the pin to
+       the two outputs is bounded to 400 ps in the constraints, with its
+       reason.
+     - Bench run ``pass_counts,control_reset_valids`` (eight resets at
+       four phases against a held write or read response), and a check in
+       the bench's master, in every run, that both valids are low while
+       ``ctrl_rst_n`` is low.

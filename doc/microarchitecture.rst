@@ -129,8 +129,9 @@ Admission and ingress queues (tl1_admit)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each port has an ingress queue of three entries. An entry holds the quad as
-accepted (line addresses, line valid bits, texel selects) and two progress
-masks, ``line_done[3:0]`` and ``texel_done[15:0]``, both zero on accept. An
+accepted (line addresses, line valid bits, texel selects) and three progress
+masks, ``line_done[3:0]``, ``texel_done[15:0]`` and ``line_alloc[3:0]`` (the
+lines for which a pass allocated a miss), all zero on accept. An
 entry leaves the queue only when its final pass enters a slot. The queue
 depth covers the quad that compare sends back and the two quads of its
 port that can be accepted behind it before req_ready falls.
@@ -198,7 +199,21 @@ done:
    line of this quad. With both ways free the set's round-robin victim bit
    picks the way and then toggles. Allocation also needs a free miss table
    entry. A line that finds no victim or no entry is deferred.
-5. Texels: a valid texel whose line is not valid is done and returns zero.
+5. Reservation: a port starves from a pass that leaves one of its lines
+   unresolved until a pass that leaves none. While no port holds the
+   reservation, it goes to the next starving port in round-robin order
+   after the last holder, one cycle after the starving flags are set, and
+   it stays until that port no longer starves. It names the set of the
+   holder's first unresolved line in its latest pass, and whether any of
+   its passes since it began to starve lacked an entry. In a quad of
+   another port, a line of that set is treated as unresolved before step 2
+   (no hit, no allocation) and, when the holder lacked an entry, no line
+   allocates. Those lines are deferred, so the ways and entries that are
+   released reach the holder's next pass. An assertion requires the
+   holder to resolve its line within 64 cycles after a way of its set is
+   named by no slot, miss table entry or enter register while a slot and,
+   where needed, an entry are free.
+6. Texels: a valid texel whose line is not valid is done and returns zero.
    A texel of a resolved line is taken, in pixel order per partition, unless
    an earlier taken texel of the same partition uses the same bank at
    another row; such a texel is deferred.
@@ -218,8 +233,11 @@ A quad in compare also drops from its wait mask the entries whose last fill
 beat is written in that cycle (``wait_clear``), and so does the quad in
 enter.
 
-Compare counts each resolved line once per pass: as a miss if it allocated
-an entry, else as a hit. A repeated line of a quad counts as a hit. A counter
+A line counts once, in the pass that finishes it (it is resolved and its
+last texel taken), which is the pass that sets its ``line_done`` bit or the
+quad's last pass. It counts as a miss if that pass or an earlier one
+allocated an entry for it (``line_alloc``), else as a hit. A repeated line
+of a quad counts as a hit. A counter
 clear in the same cycle as an increment wins, and the increment is lost.
 
 Enter (the cycle after compare). The enter register holds the slot. The slot
@@ -336,10 +354,13 @@ synchronized reset; its ``reset`` output is ``hold`` delayed by one cycle.
 Ready outputs (req_ready, fill_credit, axi_awready, axi_wready, axi_arready)
 are gated by ``hold`` after their registers, so they fall one cycle before the
 logic behind them is reset, and rise only once that logic sets them again.
-The valid outputs (ret_valid, miss_valid, axi_bvalid, axi_rvalid) are not
-gated and fall when their registers are reset. The neighbours are reset
-with the domain and held for at least four cycles, so none of them can take
-such a transfer.
+The core domain's valid outputs (ret_valid, miss_valid) are not gated and
+fall when their registers are reset. The neighbours are reset with the
+domain and held for at least four cycles, so none of them can take such a
+transfer. The response valids (axi_bvalid, axi_rvalid) are gated by
+``ctrl_rst_n`` itself after their registers, so they are low for the whole
+control reset, as AXI asks of a slave. The gate is the only path from a
+reset pin to an output, and the constraints bound it to 400 ps.
 
 Clock gating
 ------------

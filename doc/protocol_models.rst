@@ -44,8 +44,10 @@ shortest reset                     4 cycles     4 cycles
 The reset synchronizers are modelled as in the RTL: ``hold`` two edges after
 the pin and ``reset`` one edge later. Only the ready outputs (``req_ready``,
 ``fill_credit``, ``axi_awready``, ``axi_wready``, ``axi_arready``) are masked
-by ``hold``. ``ret_valid``, ``miss_valid``, ``axi_bvalid`` and
-``axi_rvalid`` fall only when the logic behind them is reset.
+by ``hold``. ``ret_valid`` and ``miss_valid`` fall only when the logic
+behind them is reset. ``axi_bvalid`` and ``axi_rvalid`` are gated by
+``ctrl_rst_n`` in the RTL; the model's master ignores them while its reset
+is asserted, which is the same to it.
 
 The control master makes one access at a time, chosen freely in every
 control cycle: a ``PORT_ENABLE`` write that clears or sets the bit of port
@@ -186,12 +188,13 @@ that is specification is also stated in the interface specification or the
 microarchitecture manual.
 
 * Only the ready outputs are masked by the synchronizer's ``hold``.
-  ``ret_valid``, ``miss_valid``, ``axi_bvalid`` and ``axi_rvalid`` stay
-  valid until their registers are reset and can be high in the first four
-  cycles of a reset. The draft of the message model masked them with
-  ``hold`` as well, and was corrected to the RTL. This is safe only because
-  the neighbours are reset with the domain and every reset lasts at least
-  four cycles. With a reset
+  ``ret_valid`` and ``miss_valid`` stay valid until their registers are
+  reset and can be high in the first four cycles of a core reset, while
+  ``axi_bvalid`` and ``axi_rvalid`` are gated by ``ctrl_rst_n`` and are low
+  for the whole control reset, as AXI asks of a slave. The draft of the
+  message model masked the core valids with ``hold`` as well, and was
+  corrected to the RTL. This is safe only because the neighbours are reset
+  with the domain and every reset lasts at least four cycles. With a reset
   of three cycles the miss sink, already out of reset, takes a miss that
   the block is discarding and later sends a fill for it (message fault 1).
   The interface specification, section Clocks and resets, and the

@@ -53,53 +53,74 @@ Every run starts with a power-on reset of both domains and one quad that
 misses straight after it, and ends with isolated hits on all four ports, so
 that each run prints ``FIGURE hit_latency_cycles``.
 
-=========================  =================================================================
-plusargs                   content
-=========================  =================================================================
-``+test=full_load``        All four ports read a 2x2 block of lines that moves one line every
-                           16 quads, while the last port touches the block two moves ahead,
-                           so fills stream throughout (about 3,000 quads). Power workload.
-``+test=quarter_load``     The same walk on port 0 at one quad every four cycles.
-``+test=idle``             2,000 cycles with no requests between short bursts of hits.
-``+test=hit_stream``       256 conflict-free hits on port 0, then 256 over the four ports in
-                           turn, each measured for its rate. Then isolated hits on port 0
-                           while one and then three other ports stream (DR4), and a quad
-                           split on bank rows offered on port 0 while port 1 streams.
-``+test=drain``            Three rounds of twelve quads of all ports that wait on the lines
-                           of a fresh block with fills held, then released together. Then
-                           every slot held by a waiting quad while a hit is offered (DR4,
-                           DR23). Then nine rounds of eight quads that wait on one line,
-                           taken one at a time in a set port order, four of them after the
-                           quads of an earlier line have left some slots, so that every
-                           pair of slots of different ports is granted together with either
-                           slot the older.
-``+test=random +seed=1``   Random quads over few sets and many tags (deferrals, evictions,
-                           split quads, repeated lines, quads with no valid line or texel)
-                           and bilinear quads with conflicts, with random fill latency and
-                           gaps, miss back-pressure, withdrawn requests, a busy control port
-                           with port enables and invalidates.
-``+test=random +seed=2``   As seed 1, with a sweep over 540 lines, more than the cache holds.
-``+test=resets``           Eight core resets and eight control resets, each alone, asserted
-                           and released at phases swept over the clock period while every
-                           port is busy, with a write as the first control access after
-                           every other control reset, and a control reset during an
-                           invalidate (DR7, DR13, DR17). Then seven core resets that meet a
-                           quad in each stage of the hub, each followed by eight quads that
-                           wait on one line. Then nine core resets that fall between the
-                           data and the address of an ``INVALIDATE`` write, whose address
-                           is taken zero to four ``ctrl_clk`` edges after ``rst_n`` falls,
-                           with the fall in either ``clk`` cycle of the ``ctrl_clk`` period.
-``+test=control``          Register reset values, write orders, unmapped addresses, exact
-                           counters, port enables (DR20), writes under partial strobes,
-                           invalidates with quads offered and an invalidate written in the
-                           cycles around an acceptance (DR15).
-``+test=hazards``          Directed cases DR2, DR3 (both cases, case B in every tag bank and
-                           line position and with the held line in either way), DR5, DR6,
-                           DR14 (one and two ports), DR16, DR21 and DR22. Lookups, in each
-                           line position, of the sets that the previous compare cycle
-                           allocated, and split quads of two and three ports accepted in
-                           consecutive cycles.
-=========================  =================================================================
+===============================  =================================================================
+plusargs                         content
+===============================  =================================================================
+``+test=full_load``              All four ports read a 2x2 block of lines that moves one line every
+                                 16 quads, while the last port touches the block two moves ahead,
+                                 so fills stream throughout (about 3,000 quads). Power workload.
+``+test=quarter_load``           The same walk on port 0 at one quad every four cycles.
+``+test=idle``                   2,000 cycles with no requests between short bursts of hits.
+``+test=hit_stream``             256 conflict-free hits on port 0, then 256 over the four ports in
+                                 turn, each measured for its rate. Then isolated hits on port 0
+                                 while one and then three other ports stream (DR4), and a quad
+                                 split on bank rows offered on port 0 while port 1 streams.
+``+test=drain``                  Three rounds of twelve quads of all ports that wait on the lines
+                                 of a fresh block with fills held, then released together. Then
+                                 every slot held by a waiting quad while a hit is offered (DR4,
+                                 DR23). Then nine rounds of eight quads that wait on one line,
+                                 taken one at a time in a set port order, four of them after the
+                                 quads of an earlier line have left some slots, so that every
+                                 pair of slots of different ports is granted together with either
+                                 slot the older.
+``+test=random +seed=1``         Random quads over few sets and many tags (deferrals, evictions,
+                                 split quads, repeated lines, quads with no valid line or texel)
+                                 and bilinear quads with conflicts, with random fill latency and
+                                 gaps, miss back-pressure, withdrawn requests, a busy control port
+                                 with port enables and invalidates.
+``+test=random +seed=2``         As seed 1, with a sweep over 540 lines, more than the cache holds.
+``+test=resets``                 Eight core resets and eight control resets, each alone, asserted
+                                 and released at phases swept over the clock period while every
+                                 port is busy, with a write as the first control access after
+                                 every other control reset, and a control reset during an
+                                 invalidate (DR7, DR13, DR17). Then seven core resets that meet a
+                                 quad in each stage of the hub, each followed by eight quads that
+                                 wait on one line. Then nine core resets that fall between the
+                                 data and the address of an ``INVALIDATE`` write, whose address
+                                 is taken zero to four ``ctrl_clk`` edges after ``rst_n`` falls,
+                                 with the fall in either ``clk`` cycle of the ``ctrl_clk`` period.
+``+test=control``                Register reset values, write orders, unmapped addresses, exact
+                                 counters, port enables (DR20), writes under partial strobes,
+                                 invalidates with quads offered and an invalidate written in the
+                                 cycles around an acceptance (DR15).
+``+test=hazards``                Directed cases DR2, DR3 (both cases, case B in every tag bank and
+                                 line position and with the held line in either way), DR5, DR6,
+                                 DR14 (one and two ports), DR16, DR21 and DR22. Lookups, in each
+                                 line position, of the sets that the previous compare cycle
+                                 allocated, and split quads of two and three ports accepted in
+                                 consecutive cycles.
+``+test=starvation``             Port 0, and then ports 0 to 2 together, offer hits on two lines
+                                 of one set in turn for 3,000 cycles, while port 3 offers one
+                                 quad on a third line of that set (DR56); then ports 0 to 2 keep
+                                 the miss table full of fresh misses while port 3 needs one more.
+                                 Port 3's quad must be presented while the others still offer,
+                                 within 308 cycles of its acceptance (408 with the full table,
+                                 whose misses take 40 cycles each).
+``+test=pass_counts``            Single quads served in two to four passes (rows of one bank), a
+                                 miss behind and ahead of a hit, and a line fetched again between
+                                 two passes of its quad, each with the counters cleared before
+                                 and read after (DR57). One bench run with the next test.
+``control_reset_valids``         A write and a read response held across a control reset of
+                                 eight cycles, asserted at four phases of the control period
+                                 (DR58).
+===============================  =================================================================
+
+Sign-off allows twelve bench runs, so ``+test=`` also takes a list of tests
+run one after the other.
+
+In every run the bench's AXI master checks that ``axi_bvalid`` and
+``axi_rvalid`` are low while ``ctrl_rst_n`` is low, at each sample point
+and 20 ps after the reset's fall, and ignores responses during the reset.
 
 ``full_load``, ``quarter_load`` and ``idle`` also print ``FIGURE
 window_start_ns`` and ``FIGURE window_end_ns``, which bound the traffic
@@ -253,13 +274,12 @@ no quad qualifies fails.
 Saturation testbench
 --------------------
 
-From release 1.2 the counters saturate, and the model stops them at
-``0xFFFFFFFF``. The main bench cannot reach the top of a counter in a short
-run, so a second testbench, ``tl1_saturation_tb``, presets the counters
-with a test-only deposit on their registers, which no sign-off bench may
-do. It is applied to the patched sources by ``make eco-sources`` and runs in
-the simulator on the patched RTL (``make check-saturation``), and on release
-1.1's RTL, where its counters wrap and the runs must fail
+The counters saturate, and the model stops them at ``0xFFFFFFFF``. The
+main bench cannot reach the top of a counter in a short run, so a second
+testbench, ``tl1_saturation_tb`` (``tests/``), presets the counters with a
+test-only deposit on their registers, which no sign-off bench may do. It
+runs in the simulator on the RTL (``make check-saturation``), and on a
+copy of the RTL whose counters wrap, where the runs must fail
 (``make check-saturation-bad``). Its runs are:
 
 ==================  ======================================================
@@ -286,8 +306,8 @@ run                 cases
 
 The deposit names registers of the RTL, which a netlist does not have, so
 the testbench does not run on the routed netlist. There, sign-off's
-equivalence of the routed netlist with the patched netlist and with the
-patched RTL stands in, and the main bench runs with the saturating model.
+equivalence of the routed netlist with the synthesized netlist and with the
+RTL stands in, and the main bench runs with the saturating model.
 Sign-off's mutant runs build every bench on a flattened copy of the RTL, so
 the testbench is not given to sign-off as another bench either, and its
 cases count for neither sign-off's coverage nor its mutants.
