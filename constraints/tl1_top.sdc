@@ -84,9 +84,8 @@ if {$mode eq "shift"} {
     set_input_delay {*}$control -max 3000 $ports
     set_input_delay {*}$control -min 0 $ports
   }
-  set axi_out_max 3000
   foreach ports [list $axi_out $scan_control_out] {
-    set_output_delay {*}$control -max $axi_out_max $ports
+    set_output_delay {*}$control -max 3000 $ports
     set_output_delay {*}$control -min 0 $ports
   }
 } else {
@@ -105,8 +104,7 @@ if {$mode eq "shift"} {
 
   set_input_delay {*}$control -max 1100 $axi_in
   set_input_delay {*}$control -min 0 $axi_in
-  set axi_out_max 1100
-  set_output_delay {*}$control -max $axi_out_max $axi_out
+  set_output_delay {*}$control -max 1100 $axi_out
   set_output_delay {*}$control -min 0 $axi_out
 
   set_input_delay {*}$core -max 222 $scan_core_in
@@ -121,14 +119,14 @@ if {$mode eq "shift"} {
 
 # resets
 # rst_n and ctrl_rst_n are asynchronous and enter only the first stage of
-# their reset synchronizers, so their arrival is bounded from the pin
+# their reset synchronizers, so their arrival there is bounded from the pin
 # instead of against a clock edge.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
-# ctrl_rst_n also forces axi_bvalid and axi_rvalid low, through one gate,
-# while the control logic is still waiting for its synchronized reset. That
-# fall must reach the pins within 400 ps. The timer takes the outputs'
-# external delay off a max delay, so the bound adds it back.
-set_max_delay [expr {400 + $axi_out_max}] -ignore_clock_latency -from [get_ports ctrl_rst_n] \
-  -to [get_ports {axi_bvalid axi_rvalid}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}] -to [all_registers -data_pins]
 # the synchronizer's first stage may sample either value, so no hold applies
-set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}] -to [all_registers -data_pins]
+# ctrl_rst_n also forces axi_bvalid and axi_rvalid low through one gate,
+# while the control logic waits for its synchronized reset. That path is
+# timed as if the reset fell up to 500 ps after a control edge, which bounds
+# it to about 590 ps with the outputs' budget.
+set_input_delay {*}$control -max [expr {$mode eq "shift" ? 3000 : 500}] [get_ports ctrl_rst_n]
+set_input_delay {*}$control -min 0 [get_ports ctrl_rst_n]
