@@ -121,12 +121,22 @@ if {$mode eq "shift"} {
 # rst_n and ctrl_rst_n are asynchronous and enter only the first stage of
 # their reset synchronizers, so their arrival there is bounded from the pin
 # instead of against a clock edge.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}] -to [all_registers -data_pins]
+set async_resets [get_ports {rst_n ctrl_rst_n}]
+if {$mode eq "shift"} {
+  set async_resets [get_ports rst_n]
+}
+set_max_delay 1000 -ignore_clock_latency -from $async_resets -to [all_registers -data_pins]
 # the synchronizer's first stage may sample either value, so no hold applies
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}] -to [all_registers -data_pins]
 # ctrl_rst_n also forces axi_bvalid and axi_rvalid low through one gate,
 # while the control logic waits for its synchronized reset. That path is
-# timed as if the reset fell up to 500 ps after a control edge, which bounds
-# it to about 590 ps with the outputs' budget.
-set_input_delay {*}$control -max [expr {$mode eq "shift" ? 3000 : 500}] [get_ports ctrl_rst_n]
+# timed as if the reset fell up to 100 ps after a control edge at the mean
+# arrival, which bounds it to about 990 ps with the outputs' budget, and
+# leaves the synchronizer's path within its max delay. In shift, where the
+# resets are held, ctrl_rst_n is timed as every other control input.
+if {$mode eq "shift"} {
+  set_input_delay {*}$control -max 3000 [get_ports ctrl_rst_n]
+} else {
+  set_input_delay {*}$control -max 100 [get_ports ctrl_rst_n]
+}
 set_input_delay {*}$control -min 0 [get_ports ctrl_rst_n]
