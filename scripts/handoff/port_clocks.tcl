@@ -1,5 +1,5 @@
 # every data port with the clock that its budget counts from; the resets
-# are bounded from the pin and have no clock
+# are bounded from the pin and are not compared
 proc port_clocks {} {
   set found {}
   foreach port [lsort [lmap item [all_inputs] {get_full_name $item}]] {
@@ -34,6 +34,10 @@ proc constrain_ports {ports} {
       set_output_delay 0 -clock [get_clocks $clock] [get_ports $port]
     }
   }
+  # ctrl_rst_n also drives axi_bvalid and axi_rvalid through a gate. It
+  # starts at the pin in both sessions, so that those outputs are compared
+  # with that arc, while its own checks stay the synchronizer's.
+  set_input_delay 0 -clock [get_clocks ctrl_clk] [get_ports ctrl_rst_n]
   foreach clock [all_clocks] {
     set_clock_uncertainty 0 $clock
     foreach other [all_clocks] {
