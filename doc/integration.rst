@@ -208,7 +208,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the final databases of both levels
-(the ECO stage's database, DEF and GDS) and from sign-off's own files of the
+(the repair stage's database, DEF and GDS) and from sign-off's own files of the
 same layouts.
 
 ===============================  ============================================================
@@ -250,27 +250,24 @@ parasitics. A view that does not read or link, or a slack more than 5 ps
 apart, fails ``make handoff``. ``make handoff-bad`` reads the slow corner's
 view against the fast corner's block and must fail.
 
-Changes in release 1.2
+Changes in release 1.3
 ----------------------
 
-Release 1.2 changes the block's function at the register interface only:
-``HIT_COUNT``, ``MISS_COUNT`` and ``REPLAY_COUNT`` saturate at
-``0xFFFFFFFF`` instead of wrapping (*Texture L1 cache interface*,
-Counters). The change is an ECO on release 1.1's routed top, confined to
-the counters' next-state logic at the bottom edge of the top, so the
-partition and its views are release 1.1's. Against release 1.1's hand-off:
+Release 1.3 changes the block's function in three places (*Texture L1
+cache interface*): a deferred line gets a reservation with a bounded wait,
+the counters count each valid line once over its quad's passes, and
+``axi_bvalid`` and ``axi_rvalid`` are low while ``ctrl_rst_n`` is low. The
+top is laid out again from its RTL, with the same outline, pins, grid and
+partition, so every view of the top is new and the partition's are
+release 1.2's. For the chip:
 
-* ``tl1_top.lef`` is byte for byte the same, and so are the pins: the
-  ECO's sign-off configuration holds the ports, pins, pin order, outline,
-  placement and clock tree of release 1.1's top.
-* The netlists, GDS and parasitics change in the counters' cones (397
-  cells added, 229 removed, 836 nets with new wires).
-* Every port slack of the timing models moved, by 10.6 ps at SS,
-  7.9 ps at TT and 6.8 ps at FF at most, the largest at
-  ``miss_line_addr[1]``, whose path passes the counters' corner. The new
-  wires beside the first trunk of ``clk`` put the whole tree 1.9 ps later
-  at SS, so most port slacks move by 1 to 3 ps at SS and by less than 2 ps
-  at TT and FF. The clock insertion of the Liberty views moves with it.
+* ``ctrl_rst_n`` reaches ``axi_bvalid`` and ``axi_rvalid`` through one gate,
+  and the Liberty views carry that arc. The block's constraints time it
+  against ``ctrl_clk`` with 100 ps of input delay; the chip's reset tree
+  needs no other change, since the AXI master is reset with the same
+  signal.
+* The port slacks and clock insertion of the timing models are those of the
+  new layout (tables above).
 
 What the chip must provide
 --------------------------

@@ -334,7 +334,7 @@ rising edge. The core domain's counters, invalidate state and reset state
 are read by the control domain directly, as timed synchronous paths.
 
 Each counter adds its registered increment of up to four in every cycle in
-which its clock gate opens. From release 1.2 it saturates: the carry out of
+which its clock gate opens. It saturates: the carry out of
 the sum is found from the low three bits with the increment and the
 all-ones of bits 31 to 3, in parallel with the adder, and sets all ones.
 

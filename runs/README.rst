@@ -103,6 +103,20 @@ run                             stage reached     WNS        TNS        hold    
 `release_1_2`_ 68               stopped           \-         \-         \-        \-        \-     not read     ECO
 `release_1_2`_ 69               signed off        +39.1 ps   0          +7.5 ps   3         0      132,627 um2  ECO
 `release_1_2`_ 70               release bars      +39.1 ps   0          +7.5 ps   3         0      132,627 um2  ECO
+`release_1_3`_ 44               routed, repaired  +16.3 ps   0          +11.1 ps  521       0      not read     fdc0991
+`release_1_3`_ 45               routed, repaired  +16.3 ps   0          +11.1 ps  521       0      not read     fdc0991
+`release_1_3`_ 46               signed off        +18.3 ps   0          +10.9 ps  521       0      13,957 um2   fdc0991
+`release_1_3`_ 47               release bars      +18.3 ps   0          +10.9 ps  521       0      13,957 um2   fdc0991
+`release_1_3`_ 71               routed, repaired  +2.8 ps    0          +1.2 ps   not read  4,104  not read     351b15f
+`release_1_3`_ 72               slack check only  +6.8 ps    0          -3.0 ps   \-        \-     not read     351b15f
+`release_1_3`_ 73               routed, repaired  +21.5 ps   0          -6.0 ps   not read  4,104  not read     351b15f
+`release_1_3`_ 74               routed, repaired  +19.6 ps   0          +15.0 ps  not read  4,104  not read     351b15f
+`release_1_3`_ 75               slack check only  +26.4 ps   0          +13.9 ps  \-        \-     not read     351b15f
+`release_1_3`_ 76               function checks   \-         \-         \-        \-        \-     \-           351b15f
+`release_1_3`_ 77               slack check only  +26.4 ps   0          +13.9 ps  \-        \-     not read     351b15f
+`release_1_3`_ 78               routed, repaired  +37.2 ps   0          +14.2 ps  not read  4,104  not read     351b15f
+`release_1_3`_ 79               signed off        +40.8 ps   0          +15.4 ps  not read  0      132,743 um2  351b15f
+`release_1_3`_ 80               release bars      +40.8 ps   0          +15.4 ps  not read  0      132,743 um2  351b15f
 ==============================  ================  =========  =========  ========  ========  =====  ===========  =======
 
 Rows that share a record are numbered by run. For runs that reached the
@@ -113,7 +127,8 @@ route after its repair. The DRC column of a run without a sign-off DRC run
 gives the router's markers. Every router marker of the top lies at a return pin
 on the notch's edges (see the top's routing record). The RTL column gives
 the RTL commit that synthesis read; ``ECO`` is release 1.1's RTL with the
-counters' patch of release 1.2 (``eco/rtl.patch``). Commit ``bf468ff``, at which the RTL is
+counters' patch of release 1.2 (``eco/rtl.patch``), and ``351b15f`` holds
+that patch and the mends of release 1.3. Commit ``bf468ff``, at which the RTL is
 frozen, differs from ``ae451f1`` only in holding the RTL's assertions off
 until the first reset.
 
@@ -137,6 +152,7 @@ until the first reset.
 .. _top_10_clock: top_10_clock.rst
 .. _top_08_route: top_08_route.rst
 .. _release_1_0: release_1_0.rst
+.. _release_1_3: release_1_3.rst
 .. _top_11_padding: top_11_padding.rst
 .. _top_12_tree: top_12_tree.rst
 .. _release_1_1_candidate: release_1_1_candidate.rst
