@@ -282,7 +282,9 @@ records) in 385 s. A clean clone of ``0d854cb`` (release 1.3's first
 constraints) failed its early step, whose sign-off found a max delay of
 1.5 ns against the limit of 1 ns, and passed the other six in 463 s; a clean
 clone of ``cea202a`` (release 1.3's build commit) passed all seven in
-406 s, beside the release build's partition sign-off.
+406 s, beside the release build's partition sign-off, and one of
+``c7a51ec`` (release 1.3 with most of its records) in 438 s, beside the
+top's release run.
 
 .. _release_1_0: release_1_0.rst
 .. _release_1_1: release_1_1.rst

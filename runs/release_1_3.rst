@@ -134,7 +134,8 @@ folder and an empty HOME, beside the locked copy, on 15 cores:
   failed. ``--record`` rewrote the top's rows of ``runs/signoff.csv``
   (committed) and left the partition's as they were.
 * ``signoff run --release``: partition run 47 SIGNOFF PASS (29 passed, the
-  record compared), top run 80 RELEASE_TOP.
+  record compared), top run 80 SIGNOFF PASS (30 passed, the record
+  compared).
 * ``make handoff``: 22 views. The first read-back failed ``axi_bvalid`` and
   ``axi_rvalid`` at every corner (model minus block up to +55.8 ps of hold
   at SS and +70.8 at FF), because the block's session kept the
@@ -146,7 +147,9 @@ folder and an empty HOME, beside the locked copy, on 15 cores:
   on this layout. ``make handoff-bad`` failed as it must (7,281 slacks
   apart, up to 511.6 ps), and ``make handoff-docs`` wrote the generated
   tables and the IR pictures.
-* CI dry run on a clean clone of ``cea202a``: 7 passed, 0 failed in 406 s.
+* CI dry runs: a clean clone of ``cea202a`` passed 7 of 7 steps in 406 s,
+  and one of ``c7a51ec`` (these records without the last lines) in 438 s,
+  each beside the release build.
 
 Before and after
 ----------------
