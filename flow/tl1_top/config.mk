@@ -50,7 +50,7 @@ export PRE_CTS_TCL = $(flow_root)/flow/scripts/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_root)/flow/scripts/post_cts.tcl
 # Hold is repaired before routing only where it misses by more than 40 ps,
-# and to 10 ps on the routed database, where the wires are known. With a
+# and to 12 ps on the routed database, where the wires are known. With a
 # margin of 5 ps at both, the routed top held 8,236 hold buffers (top run
 # 33); with -40 and 5 ps, 4,883 (top run 37). In top run 71 the request
 # inputs left the routed repair at 5 ps, came out of its rerouting at
