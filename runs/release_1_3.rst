@@ -151,6 +151,25 @@ folder and an empty HOME, beside the locked copy, on 15 cores:
   and one of ``c7a51ec`` (these records without the last lines) in 438 s,
   each beside the release build.
 
+Lines from the sign-off reports that decided the runs above. Sign-off
+run 72 (slack and electrical on top run 71)::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+    fail hold/func/FF: -0.002967 ns (at least 0), req_line_addr[349] to u_admit.g_entry[7].quad[93]$_DFF_P_/D; 16 of 31454 endpoints miss, by 0.01055 ns in all
+    fail output_setup/shift/SS: -1.7067 ns (at least 0), ctrl_rst_n to axi_bvalid; 2 of 2171 endpoints miss, by 3.412 ns in all
+
+The CI dry run's early sign-off of ``0d854cb``::
+
+    fail limits/func: set_max_delay: 1.5 (at most 1)
+    fail limits/shift: set_max_delay: 3.4 (at most 1)
+
+Top release run 80 (the same slacks as sign-off run 79)::
+
+    setup/func/SS 0.040835 ns (at least 0), req_line_addr[165] to u_admit.ready_last[1]$_DFFE_PP_/D
+    hold/func/FF 0.015449 ns (at least 0), u_tag_stage.cmp_addr[5]$_DFF_P_/QN to u_tag_stage.cmp_addr[69]$_DFF_P_/SI
+    output_setup/shift/SS 3.7915 ns (at least 0), ctrl_rst_n to axi_rvalid
+    SIGNOFF PASS tl1_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Before and after
 ----------------
 
@@ -207,6 +226,17 @@ What stays open
   hold buffers against 3,000, placed cells against -10%, clock power,
   partition setup against 22 ps) and the two top mutant survivors, the same
   as before, with written arguments and no proof.
+
+Left as they are after a read of the change, since each edit would
+rebuild the released layouts or touch the frozen ECO: the tag stage's
+round-robin ``next_port`` repeats the admission's ``rr_pick`` and
+``encode4`` (the two modules share no package), and its ``line_missed`` is
+only a name for ``wb_line_alloc``; the top's input-buffer step in
+``post_cts.tcl`` adds a buffer after setup repair has taken one out,
+where keeping the input buffers out of that repair would be the more
+general mend; ``scripts/saturation.mk`` repeats the two verdict functions of
+the ECO's ``scripts/eco_checks.mk``, which is no longer included and runs
+only at ``71f39c3``.
 
 Noticed and left: the partition's input ports ``fill_wr_entry[0]``,
 ``fill_wr_entry[2]``, ``rst`` and ``scan_in[5]`` reach logic without a
