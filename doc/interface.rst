@@ -133,8 +133,8 @@ high, unless a core reset intervenes. After each handshake ``miss_valid`` is
 low for at least one cycle, so the port carries at most one miss every two
 cycles, which is more than the fills can follow. The sink may hold
 ``miss_ready`` low for any time. Misses are sent in the order in which they
-were allocated, and the misses of one quad are allocated in the order of
-its lines.
+were allocated, and the misses that one pass of a quad allocates are
+allocated in the order of its lines.
 
 A miss is outstanding from its handshake until the fourth beat of its fill
 has been transferred. At most 16 misses are outstanding, and no two of them
@@ -205,9 +205,9 @@ and data may arrive in either order or together, and the write is carried
 out once both have been taken. The slave takes one write and one read at a
 time, so it takes no new write address or data until the response of the
 previous write has been accepted, and no new read address until the
-previous read data has been accepted. The write response is presented in
-the cycle after the write is carried out, which is the cycle after its last
-part is taken. The read data is presented in the
+previous read data has been accepted. The write is carried out in the cycle
+after its last part is taken, and the response is presented in the cycle
+after that. The read data is presented in the
 cycle after the read address is taken, from a registered multiplexer. The
 response is OKAY (``2'b00``) or SLVERR (``2'b10``), and read data is zero
 with SLVERR.
