@@ -2,7 +2,7 @@
 # usage: [SIM_TOP=MODULE] simulate.sh FILE_LIST LOG VCD|- PLUSARGS...
 # Runs the testbench in Poppy, in four states, and writes each error that
 # the simulator reports to LOG.errors as "TIME_PS SCOPE MESSAGE". The top
-# is tl1_tb unless SIM_TOP names another.
+# is tl1_tb unless SIM_TOP names another, or several, separated by spaces.
 file_list=$1
 log=$2
 vcd=$3
@@ -14,7 +14,12 @@ if [ "$vcd" != "-" ]; then
   dump="-vcd $vcd +vcd_arrays"
 fi
 
-timeout 900 poppy sim -f "$file_list" --top "${SIM_TOP:-tl1_tb}" --threads 2 --timescale 1ns/1ps $dump "$@" > "$log" 2>&1
+tops=""
+for top in ${SIM_TOP:-tl1_tb}; do
+  tops="$tops --top $top"
+done
+
+timeout 900 poppy sim -f "$file_list" $tops --threads 2 --timescale 1ns/1ps $dump "$@" > "$log" 2>&1
 status=$?
 
 awk '
