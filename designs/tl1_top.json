@@ -52,7 +52,7 @@
       "+test=resets",
       "+test=control",
       "+test=hazards",
-      "+test=starvation",
+      "+test=reserved_hit,starvation",
       "+test=pass_counts,control_reset_valids"
     ]
   },

@@ -797,9 +797,10 @@ fails on release 1.2's RTL and passes on the mended RTL.
      - serious
      - A reservation, held by one starving port at a time in round-robin
        order, defers the lines of other ports' quads in the holder's set
-       and, once the holder has lacked an entry, their misses. An
-       assertion bounds the holder's wait once a way and an entry are
-       free (64 cycles).
+       (except the hits of a quad with no older quad of its port in the
+       cache, DR59) and, once the holder has lacked an entry, their
+       misses. An assertion bounds the holder's wait once a way and an
+       entry are free (64 cycles).
      - Bench run ``starvation`` (one port, three ports, a full miss
        table), the assertion ``reserve_progress`` in every run.
    * - DR57
@@ -828,3 +829,43 @@ fails on release 1.2's RTL and passes on the mended RTL.
        four phases against a held write or read response), and a check in
        the bench's master, in every run, that both valids are low while
        ``ctrl_rst_n`` is low.
+
+Function fault of release 1.3
+-----------------------------
+
+The reservation of DR56 also held back hits that the latency limit covers.
+The mend changes the tag stage and the top's wiring to it, so the top is
+laid out again from its RTL. The row's bench run fails on release 1.3's RTL
+and passes on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR59
+     - Port 0 hits X = ``0x104`` and Y = ``0x204`` in turn in every cycle,
+       port 3 asks for Z = ``0x304`` of the same set from cycle 20 and is
+       deferred, and port 1, with no quad in the cache, offers one hit of
+       X with one texel from cycle 24 (accepted in cycle 26, while X is
+       still present). The reservation defers every line of another port
+       in the reserved set before the hit test, so port 1's hit waits for
+       port 3's reservation and then for port 0's (which the same blocking
+       made starve): presented 13 to 25 cycles after acceptance in the
+       six cases of the bench run, against the latency limit of 10.
+     - serious
+     - The tag stage counts, for each port, the quads that have left
+       compare and are not yet presented. A line of another port in the
+       reserved set still allocates nothing, but hits when its port's
+       count is zero, which holds for every quad that the latency limit
+       covers. Quads with an older quad of their port in the cache are
+       still deferred there, so the ways still drain for the holder. An
+       assertion (``port_cached_range``) checks that the count neither
+       wraps nor underflows.
+     - Bench run ``reserved_hit,starvation`` (six cases of ports, banks,
+       sets, offsets and texel halves, each with the hit's latency and
+       port 3's bound), the assertion ``reserve_progress`` in every run.

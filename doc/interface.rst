@@ -477,8 +477,11 @@ Where requests meet
      - One port at a time, in round-robin order among the ports whose last
        pass left a line deferred, holds a reservation for its first
        deferred line. Lines of other ports' quads in that line's set are
-       then deferred as well, and once the holder has lacked a miss table
-       entry, so is every miss of another port. The reserved line is
+       then deferred as well, except that a line that hits is served when
+       its quad finds no older quad of its port in the cache, so a quad
+       that the latency limit covers is served as without the
+       reservation. Once the holder has lacked a miss table entry, every
+       miss of another port is deferred. The reserved line is
        resolved no later than 64 cycles after a way of its set is held by
        no slot, outstanding miss or quad in the enter stage while a slot is
        free and, where it lacked an entry, an entry is free. The

@@ -206,10 +206,15 @@ done:
    it stays until that port no longer starves. It names the set of the
    holder's first unresolved line in its latest pass, and whether any of
    its passes since it began to starve lacked an entry. In a quad of
-   another port, a line of that set is treated as unresolved before step 2
-   (no hit, no allocation) and, when the holder lacked an entry, no line
-   allocates. Those lines are deferred, so the ways and entries that are
-   released reach the holder's next pass. An assertion requires the
+   another port, a line of that set allocates no entry and, when the
+   holder lacked an entry, no line allocates. A line of that set may still
+   hit when no older quad of its port is in the cache (the port's count of
+   quads that have left compare and are not yet presented is zero); while
+   one is, the line is treated as unresolved before step 2 (no hit, no
+   allocation). Those lines are deferred, so the ways and entries that are
+   released reach the holder's next pass, while a quad under the latency
+   limit, which finds no older quad of its port in the cache, hits as it
+   would without the reservation. An assertion requires the
    holder to resolve its line within 64 cycles after a way of its set is
    named by no slot, miss table entry or enter register while a slot and,
    where needed, an entry are free.

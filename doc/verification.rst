@@ -99,7 +99,17 @@ plusargs                         content
                                  line position, of the sets that the previous compare cycle
                                  allocated, and split quads of two and three ports accepted in
                                  consecutive cycles.
-``+test=starvation``             Port 0, and then ports 0 to 2 together, offer hits on two lines
+``+test=reserved_hit``           Port 0 offers hits on two resident lines X and Y of one set in
+                                 turn in every cycle, port 3 offers a third line Z of that set 20
+                                 cycles later and holds the reservation, and a port with no quad
+                                 in the cache offers one hit of X or Y with one texel before Z
+                                 takes a way (DR59). That hit must be presented within the
+                                 latency limit of 10 cycles, and port 3's quad within 308
+                                 cycles. Six cases: ports 1 and 2, tag banks 0 to 3, sets 1, 9,
+                                 20, 37 and 63, offsets of 21 to 25 cycles, and the streaming
+                                 quads without texels or with texels in the other half of their
+                                 lines. One bench run with the next test.
+``starvation``                   Port 0, and then ports 0 to 2 together, offer hits on two lines
                                  of one set in turn for 3,000 cycles, while port 3 offers one
                                  quad on a third line of that set (DR56); then ports 0 to 2 keep
                                  the miss table full of fresh misses while port 3 needs one more.
@@ -232,6 +242,11 @@ fill buffer, beat window   ``fill_valid`` is high only in a cycle  with the miss
                            tag is written                          the miss table (not committed), the
                                                                    last-beat hold case of ``+test=hazards``
                                                                    failed on it, and every other run passed
+``port_cached_range``      the tag stage's count of each port's    with the count's decrement at
+                           quads that have left compare and are    presentation removed (not committed), it
+                           not yet presented neither wraps nor     fired in ``+test=random +seed=1`` at
+                           underflows, so a zero count means no    413.8 ns (port 3 at 15 quads), and the
+                           older quad of the port is in the cache  new cases of ``reserved_hit`` failed
 =========================  ======================================  ==========================================
 
 With the hold removed, the ports of the last-beat hold case showed no
@@ -270,6 +285,15 @@ A quad qualifies for the latency limit when, as far as the ports show:
 Every qualifying quad must be presented at most 10 cycles after it was
 accepted, and the figure is the largest such time in the run. A run in which
 no quad qualifies fails.
+
+The reservation's wait (*Texture L1 cache interface*, Where requests meet)
+is checked in every run by the assertion ``reserve_progress`` inside the
+RTL. Its length is measured by ``make probe-reserve``, outside sign-off and
+CI: every bench run of the design file again, with
+``tests/probes/tl1_reserve_probe.sv`` as a second top that reads the
+assertion's counter and prints the longest wait with a way free and the
+longest reservation. A run that lacks the probe's line or the bench's pass,
+or logs an error, fails it.
 
 Saturation testbench
 --------------------

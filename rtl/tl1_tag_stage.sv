@@ -55,6 +55,9 @@ module tl1_tag_stage (
   // core control
   input  logic          tag_clear_valid,
   input  logic [5:0]    tag_clear_set,
+
+  // return stage
+  input  logic [3:0]    ret_valid,
   output logic [2:0]    hit_inc,
   output logic [2:0]    miss_inc,
   output logic          pipe_empty
@@ -499,11 +502,33 @@ module tl1_tag_stage (
     unique_line = active & ~duplicate;
   end
 
+  // quads of each port that have left the tag stage and are not yet presented
+  // Quads of one port leave compare and are presented in order, so a quad in
+  // compare has an older quad of its port in the cache when its port's count
+  // is not zero.
+  logic [3:0][3:0] port_cached;
+  logic            older_cached;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_cached <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        port_cached[p] <= port_cached[p] + 4'(cmp_valid && !cmp_defer && cmp_port == 2'(p)) - 4'(ret_valid[p]);
+      end
+    end
+  end
+
+  assign older_cached = port_cached[cmp_port] != '0;
+
   // reservation for a deferred line
   // One port at a time holds it, for the line that its head quad could not
-  // resolve. Quads of other ports may then neither hit nor allocate in that
-  // line's set, and, once the holder has also lacked a miss table entry, may
-  // not allocate at all, so that the ways and entries released reach it.
+  // resolve. A line of another port's quad in that line's set may then not
+  // allocate, and may not hit either while an older quad of its port is in
+  // the cache. Once the holder has also lacked a miss table entry, no line of
+  // another port allocates. The ways and entries released thus reach the
+  // holder, while a quad with no older quad of its port in the cache still
+  // hits.
   logic [3:0]      starving;
   logic [3:0][7:0] starve_place;
   logic [3:0]      starve_entry;
@@ -511,6 +536,7 @@ module tl1_tag_stage (
   logic [1:0]      reserve_port;
   logic [7:0]      reserve_place;
   logic            reserve_entry;
+  logic [3:0]      reserved_set;
   logic [3:0]      blocked;
   logic            alloc_blocked;
   logic [3:0]      open_line;
@@ -519,7 +545,8 @@ module tl1_tag_stage (
     reserve_place = starve_place[reserve_port];
     reserve_entry = starve_entry[reserve_port];
     for (int l = 0; l < 4; l++) begin
-      blocked[l] = reserve_valid && cmp_port != reserve_port && cmp_addr[l][7:0] == reserve_place;
+      reserved_set[l] = reserve_valid && cmp_port != reserve_port && cmp_addr[l][7:0] == reserve_place;
+      blocked[l] = reserved_set[l] && older_cached;
     end
     alloc_blocked = reserve_valid && reserve_entry && cmp_port != reserve_port;
     open_line = unique_line & ~blocked;
@@ -552,7 +579,7 @@ module tl1_tag_stage (
     logic       before_three;
     for (int l = 0; l < 4; l++) begin
       hit_line[l] = open_line[l] && (hit_way[l][0] || hit_way[l][1]);
-      miss_line[l] = open_line[l] && !hit_way[l][0] && !hit_way[l][1];
+      miss_line[l] = open_line[l] && !reserved_set[l] && !hit_way[l][0] && !hit_way[l][1];
     end
 
     for (int l = 0; l < 4; l++) begin
@@ -1060,6 +1087,14 @@ module tl1_tag_stage (
   end
 
   // invariants
+  for (genvar p = 0; p < 4; p++) begin : g_port_check
+    port_cached_range: assert property (@(posedge clk) !checks_on || rst
+                                        || !(port_cached[p] == '0 && ret_valid[p])
+                                        && !(port_cached[p] == '1 && cmp_valid && !cmp_defer && cmp_port == 2'(p)))
+      else $error("port %0d: quad count in the cache out of range (%0d, presented %b)", p,
+                  $sampled(port_cached[p]), $sampled(ret_valid[p]));
+  end
+
   reserve_progress: assert property (@(posedge clk) !checks_on || rst || reserve_wait < 7'(RESERVE_LIMIT))
     else $error("reserved line of port %0d still unresolved %0d cycles after a way was free", reserve_port, reserve_wait);
   start_on_free_select: assert property (@(posedge clk) !checks_on || rst || !start_valid || last_round)

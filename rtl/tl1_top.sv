@@ -312,6 +312,7 @@ module tl1_top #(
     .tag_clear_set    (tag_clear_set),
     .hit_inc          (hit_inc),
     .miss_inc         (miss_inc),
+    .ret_valid        (ret_valid),
     .pipe_empty       (pipe_empty)
   );
 
