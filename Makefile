@@ -3,6 +3,7 @@ include scripts/ci.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
 -include scripts/saturation.mk
+-include scripts/probe.mk
 
 LEVELS := tl1_bank_group tl1_top
 
