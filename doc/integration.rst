@@ -250,6 +250,21 @@ parasitics. A view that does not read or link, or a slack more than 5 ps
 apart, fails ``make handoff``. ``make handoff-bad`` reads the slow corner's
 view against the fast corner's block and must fail.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 changes the block's function in one place (*Texture L1 cache
+interface*, Where requests meet): while one port holds the reservation of a
+deferred line, a hit of another port into the reserved set is served when
+its quad finds no older quad of its port in the cache, so every quad under
+the latency limit is presented within 10 cycles. No port, register or
+timing rule changes. The top is laid out again from its RTL, with the same
+outline, pins, grid and partition, so every view of the top is new and the
+partition's are release 1.2's. For the chip, the port slacks and clock
+insertion of the timing models are those of the new layout (tables above):
+``clk``'s insertion in the slow view is 452 to 602 ps (429 to 580 ps in
+release 1.3).
+
 Changes in release 1.3
 ----------------------
 
@@ -300,12 +315,6 @@ These are open on the layouts that the tables name:
   of the signal nets. Via pads are taken at the layer's least width, and
   the cells' and supply shapes are not compared, since the blockage covers
   every layer but at the pins.
-* The SS Liberty view asks 5.1 ps more hold at ``req_valid[3]`` for a
-  falling input than the routed block needs (400.72 against 395.63 ps),
-  one of 7,472 port slacks and the only one beyond the read-back's 5 ps.
-  The model writer computes one cell arc on that port's three worst paths
-  (B2 to Y of an ``AO32x1_ASAP7_75t_SL``, falling) faster than the timer's
-  fastest conditional table of that arc; with those arcs held at the
-  timer's delays the view equals the block. The error is on the safe side:
-  a chip that meets the view's hold at that port meets the block's. The TT
-  and FF views are within 1.3 and 0.8 ps everywhere.
+* Each Liberty view's port slacks are within 5 ps of the routed block's
+  (largest differences 4.3, 3.3 and 2.5 ps at SS, TT and FF, the largest
+  at ``req_valid[0]``'s hold in the slow view).

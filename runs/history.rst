@@ -1,6 +1,95 @@
 Release history
 ===============
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``e43d6cb`` (record `release_1_3`_). It mended three
+faults of release 1.2's own logic (a starved deferred line, the counts of
+multi-pass quads, the response valids in a control reset) and laid the top
+out again from its RTL; the partition was release 1.2's. Its reservation
+held back conflict-free hits of other ports, which release 1.4 mends. The
+table and open items below are those that the README gave for release 1.3
+(in Markdown, as they stood there).
+
+.. code-block:: markdown
+
+   The release 1.3 column comes from the release build of commit `cea202a`,
+   made from a clean clone with an empty build folder and an empty HOME:
+   partition run 45 with sign-off run 46, top run 78 with sign-off run 79 (both
+   with `--record`), the project's own checks that `make signoff` ran on those
+   layouts, the release bars in runs 47 (partition) and 80 (top), and `make
+   handoff` on the same build. The release 1.2 column is that of its release
+   ([runs/history.rst](runs/history.rst) gives it against release 1.1); "the
+   same" means the same figure as release 1.3's. Power and IR figures rest on
+   the stated SRAM power and are estimates.
+
+   | target | limit | release 1.3, `cea202a` | release 1.2, `71f39c3` | source |
+   |---|---|---|---|---|
+   | sustained hit rate | 1.0 quad per cycle | 1.000 (runs 46, 79) | the same | `bench` |
+   | quads presented per cycle while slots drain | 4 | 4 (runs 46, 79) | the same | `bench` |
+   | conflict-free hit latency | at most 10 cycles | 10 (runs 46, 79) | the same | `bench`, largest over all runs |
+   | bench on the RTL and the routed netlists, both levels | every run passes | passed, 12 runs at the top with `starvation` and `pass_counts,control_reset_valids` (runs 46, 79) | passed, 10 runs | `bench` and `gatesim` |
+   | a deferred line's wait once a way (and entry) of its set is free | at most 64 cycles (doc/interface.rst) | assertion held in every run; longest wait 8 cycles (probe on the RTL) | no bound: a line starved while another port hit its set | RTL assertion `reserve_progress`, bench run `starvation` |
+   | the new bench runs on release 1.2's RTL | fail | `starvation`, `pass_counts,control_reset_valids` and `resets` fail (13 of 16 bench items) | \- | `bench` on a copy with release 1.2's RTL |
+   | counter saturation: increments of 1 to 4 at the top, clears and resets | as doc/interface.rst gives | passed on the RTL, and fails on a copy whose counters wrap; not run on the netlist, where equivalence stands in | passed on the patched RTL | own check `check-saturation` |
+   | equivalence of the routed top with its netlist and RTL | proved | passed (run 79) | passed | `equiv`, `rtl` |
+   | line and branch coverage | 90% | partition 100%, 100%; top 99.82%, 98.86% (runs 46, 79) | top 99.80%, 99.17% | `coverage` |
+   | mutants caught, all and control | 85% and 70% | partition 29 of 30, 19 of 20; top 28 of 30, 20 of 20 (runs 46, 79) | the same | `mutants` |
+   | setup and hold at SS, TT and FF, both modes, routed | no negative slack | partition +18.3 ps, +10.9 ps (run 46) | the same | `slack` |
+   | the same at the top, with the partition's views | no negative slack | setup +40.8 ps, hold +15.4 ps (run 79) | +39.1 ps, +7.5 ps | `slack` |
+   | mean clock arrival of the top's registers at SS | 450 ps (aim) | 499.1 ps (run 79) | 516.5 ps | `clocks` figures |
+   | port register skew at the top, clock slew | 55.6 ps, 60 ps | 33.3 ps, 30.6 ps (run 79) | 35.4 ps, 31.9 ps | `clocks` |
+   | the same flat across both levels | no negative slack | setup +28.4 ps (SS), hold +10.9 ps (FF) | +37.0 ps, +10.9 ps | own check `check-flat-timing` |
+   | port register skew, clock slew | 55.6 ps, 60 ps | partition 13.5 ps, 27.1 ps (run 46) | the same | `clocks` |
+   | static IR drop of the partition at full load | 0.6% | 0.36% (run 46) | the same | `ir` |
+   | static IR drop of the top at full load | 1.8% | 0.89% (VDD 0.817%, VSS 0.885%), with the partitions at their own run's power (run 79) | 0.82% (VDD 0.817%, VSS 0.774%) | `ir` |
+   | static IR drop at 1.25 times full load, levels added | 3% per rail | VDD 1.30%, VSS 1.56% | VDD 1.30%, VSS 1.42% | own check `check-ir-map` |
+   | DRC and LVS | no class of error beyond a stock block's | passed at both levels (runs 46, 79) | the same | `drc`, `lvs` |
+   | idle and quarter-load power against full load | 15% and 40% | 13.1% and 35.8%; 23.27, 8.32 and 3.04 mW at full, quarter and idle load (standard cells, TT) | 12.6% and 35.3%; 22.89, 8.08 and 2.89 mW | own check `check-power` |
+   | flops behind clock gates | at least 92% | partition 97.4%, top 97.0%, block 97.2% | the same | own check `check-gated-flops` |
+   | SLVT share of cells | at most 35% | partition 0.2%, top 0.3%, block 0.3% | partition 0.2%, top 0.5%, block 0.4% | own check `check-slvt` |
+   | partition utilization | 46% | 45.5% (run 46) | the same | `placement`, own check `check-utilization` |
+   | outline | partition 30,800 to 30,900 um2, top 247,000 to 247,800 um2 | partition 147.84 x 208.98 um (30,896 um2), top 629.6 x 393.5 um (247,748 um2 bounding box) | the same | `goals` |
+   | channels between partitions | at most 12 um | 9.98 um | the same | own check `check-utilization` |
+   | scan chains | 6 in each partition, 16 at the top | every scan flop on a chain, shift passes; partition 448 to 449 flops, top 63 to 665 | the same, top 63 to 658 | own check `check-scan-shift` |
+   | control outputs after reset, four states | none unknown | none unknown | the same | own check `check-four-state` on the RTL |
+   | hand-off views, read back and held against the routed block | every view reads; models within 5 ps | 22 views; 7,472 port slacks within 2.0, 1.3 and 1.0 ps at SS, TT and FF | 22 views; the SS model 5.1 ps over at `req_valid[3]` | `make handoff` on the release build |
+   | clock insertion of the Liberty view, min to max | none (integration notes) | SS 429 to 580 ps, TT 329 to 424 ps, FF 254 to 338 ps | SS 442 to 627 ps, TT 338 to 459 ps, FF 274 to 362 ps | hand-off views, integration notes |
+   | hold buffers | fewer than 3,000 at the top (aim) | top 5,060 (top run 78), partition 670 | top 4,744, partition 670 | `scripts/hold_trace.py` |
+   | cells, partition | 48,000 locked (24,000 planned) | 13,757 synthesized, 16,873 placed (run 46) | the same | `size` and `placement` |
+   | cells, top's own logic | 32,000 locked (16,000 to 22,000 planned) | 38,932 synthesized, 62,065 placed (run 79) | 38,745 synthesized, 60,433 placed | `size` and `placement` |
+
+   Open items (aims that are missed; every limit of the specification is met):
+   - [tb/pending](tb/pending) still lists the SS hand-off model's miss at
+     `req_valid[3]` of releases 1.1 and 1.2. The file is locked, so the row
+     stays, but on release 1.3's layout that port is within the tolerance and
+     the read-back passes at every corner.
+   - The saturation testbench presets the counters by a deposit on registers
+     that only the RTL names, so it runs on the RTL and not on the routed
+     netlist, where the equivalence proofs stand in. Sign-off's coverage and
+     mutant checks do not count it. The top's unreached lines are the
+     saturating branch (two lines); its unreached branches are that branch and
+     the saturation of two assertion counters that only a failing run would
+     reach (the slot table's watchdog and the reservation's wait).
+   - The deferred line's bound of 64 cycles is checked by an assertion inside
+     the RTL, which sign-off's bench runs carry; at the ports, `starvation`
+     checks a looser bound that includes the fill.
+   - Hold buffers at the top rose from 4,744 to 5,060 (aim fewer than 3,000),
+     since the routed repair now pads hold to 12 ps (the request inputs read
+     4 ps lower at sign-off than in the repair stage); the top's placed cells
+     rose by 2.7% and its standard-cell power by 1.7% at full load, and the
+     flat setup fell from +37.0 to +28.4 ps. The record gives each.
+   - From release 1.1: the mean clock arrival against the 450 ps aim (the
+     partitions set a floor of about 455 to 470 ps), the top's placed cells
+     0.7% below release 1.0's 62,506 against the 10% reduction aim, the clock
+     network's power (5.06 mW at full load against 4.93 mW in release 1.0),
+     `ctrl_clk` at -29.8 ps from `clk`'s mean at FF (the crossings pass), the
+     partition's own setup of +18.3 ps against the 22 ps aim, and the mutant
+     survivors (partition 1 of 30 and 1 of 20, top 2 of 30, the same two as
+     before), which have written arguments but no proof. The history gives
+     each with its cause.
+
 Release 1.2
 -----------
 
@@ -289,6 +378,7 @@ top's release run.
 .. _release_1_0: release_1_0.rst
 .. _release_1_1: release_1_1.rst
 .. _release_1_2: release_1_2.rst
+.. _release_1_3: release_1_3.rst
 .. _release_1_1_build: release_1_1_build.rst
 .. _release_1_1_candidate: release_1_1_candidate.rst
 .. _top_12_tree: top_12_tree.rst
