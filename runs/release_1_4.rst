@@ -1,11 +1,12 @@
 Release 1.4: conflict-free hits into a reserved set, and a new layout of the top, partition runs 48 to 50, top runs 81 to 86
 ==========================================================================================================================
 
-Release 1.4 is commit ``ec2a7b9``. Its design, flow, constraints and
+Release 1.4 is commit ``a55d6be``. Its design, flow, constraints and
 sign-off configuration are those of ``94e226b``, whose clean build is
 recorded below; between them only the protocol models' document
-(``263f1ab``) and the figures that the build's ``--record`` wrote, the
-generated tables and the pictures (``ec2a7b9``).
+(``263f1ab``), the figures that the build's ``--record`` wrote, the
+generated tables and the pictures (``ec2a7b9``), and these records with the
+hand-off row taken out of ``tb/pending`` (``a55d6be``).
 
 Release 1.4 mends one fault of release 1.3's reservation (DR59). The
 mend changes the tag stage and the top's wiring to it, so the top is laid

@@ -25,12 +25,13 @@ the CI runs is in [runs/history.rst](runs/history.rst).
 
 ## Releases
 
-Release 1.4 is commit `ec2a7b9` (record
+Release 1.4 is commit `a55d6be` (record
 [runs/release_1_4.rst](runs/release_1_4.rst)). Its design, flow,
 constraints and sign-off configuration are those of `94e226b`, whose clean
 build the record gives; the commits between change only the protocol
-models' document and add the figures of `runs/signoff.csv` that the build
-wrote, the generated tables and the pictures. It mends one fault of
+models' document, add the figures of `runs/signoff.csv` that the build
+wrote, the generated tables, the pictures and the records, and take the
+hand-off row under which nothing failed out of `tb/pending`. It mends one fault of
 release 1.3: the reservation of a deferred line held back conflict-free
 hits of other ports into the reserved set past the latency limit. A line
 of another port in that set now hits when its quad finds no older quad of
