@@ -373,7 +373,10 @@ constraints) failed its early step, whose sign-off found a max delay of
 clone of ``cea202a`` (release 1.3's build commit) passed all seven in
 406 s, beside the release build's partition sign-off, and one of
 ``c7a51ec`` (release 1.3 with most of its records) in 438 s, beside the
-top's release run.
+top's release run. A clean clone of ``263f1ab`` (release 1.4's build
+commit with the protocol models' document) passed all seven in 393 s,
+beside the release build's top sign-off, and one of ``e15edf9`` (release
+1.4 with its records) in 331 s on an otherwise idle machine.
 
 .. _release_1_0: release_1_0.rst
 .. _release_1_1: release_1_1.rst

@@ -158,9 +158,9 @@ command, which is the project's sign-off, OpenROAD-flow-scripts at
 | `make handoff`, `make handoff-bad` | the hand-off views in `build/handoff` from the final databases, read back and held against the routed top; and a model read at the wrong corner, which must fail |
 | `make handoff-docs HANDOFF_RUN=... HANDOFF_COMMIT=...` | the generated tables of the power, IR and integration documents, naming the layouts' runs and commit |
 
-CI runs `.ci/run`, which calls `make ci`. On a clean clone of `cea202a`
-(release 1.3's build commit) with an empty HOME it passed its seven steps in
-406 s, and on a clean clone of `c7a51ec` (release 1.3 with most of its
-records) in 438 s, each beside the release build. Earlier CI runs are
-listed in
-[runs/history.rst](runs/history.rst).
+CI runs `.ci/run`, which calls `make ci`. On a clean clone of `263f1ab`
+(release 1.4's build commit with the protocol models' document) with an
+empty HOME it passed its seven steps in 393 s, beside the release build's
+top sign-off, and on a clean clone of `e15edf9` (release 1.4 with its
+records) in 331 s on an otherwise idle machine. Earlier CI runs are listed
+in [runs/history.rst](runs/history.rst).
