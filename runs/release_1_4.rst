@@ -1,5 +1,5 @@
 Release 1.4: conflict-free hits into a reserved set, and a new layout of the top, partition runs 48 to 50, top runs 81 to 86
-==========================================================================================================================
+============================================================================================================================
 
 Release 1.4 is commit ``a55d6be``. Its design, flow, constraints and
 sign-off configuration are those of ``94e226b``, whose clean build is
