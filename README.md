@@ -73,7 +73,7 @@ the stated SRAM power and are estimates.
 | a deferred line's wait once a way (and entry) of its set is free | at most 64 cycles (doc/interface.rst) | assertion held in every run; longest wait 8 cycles (`make probe-reserve` on the RTL) | the same, by a probe not committed | RTL assertion `reserve_progress`, bench run `reserved_hit,starvation` |
 | port 3's deferred quad in `starvation`: one port, three ports, full miss table | within 308, 308 and 408 cycles | 24, 36 and 64 cycles | 24, 29 and 64 cycles | bench run `reserved_hit,starvation` |
 | counter saturation: increments of 1 to 4 at the top, clears and resets | as doc/interface.rst gives | passed on the RTL, and fails on a copy whose counters wrap; not run on the netlist, where equivalence stands in | the same | own check `check-saturation` |
-| protocol models | no error; each broken variant caught | both pass (2,282,104 and 907,148 states), 11 of 11 variants caught (`make model`, `make -C formal faults`) | not run (Rumur was not installed) | Rumur |
+| protocol models | no error; each broken variant caught | both pass (2,282,104 and 907,148 states), 11 of 11 variants caught (`make model`, `make -C formal faults` on the models of `94e226b`) | not run (Rumur was not installed) | Rumur |
 | equivalence of the routed top with its netlist and RTL | proved | passed (run 85) | the same | `equiv`, `rtl` |
 | line and branch coverage | 90% | partition 100%, 100%; top 99.82%, 98.87% (runs 49, 85) | top 99.82%, 98.86% | `coverage` |
 | mutants caught, all and control | 85% and 70% | partition 29 of 30, 19 of 20; top 28 of 30, 20 of 20 (runs 49, 85) | the same | `mutants` |
@@ -162,5 +162,7 @@ CI runs `.ci/run`, which calls `make ci`. On a clean clone of `263f1ab`
 (release 1.4's build commit with the protocol models' document) with an
 empty HOME it passed its seven steps in 393 s, beside the release build's
 top sign-off, and on a clean clone of `e15edf9` (release 1.4 with its
-records) in 331 s on an otherwise idle machine. Earlier CI runs are listed
+records) in 331 s on an otherwise idle machine, and on a clean clone of
+`5b03b6f` (the testbench's acceptance wait made one task) in 374 s. Earlier
+CI runs are listed
 in [runs/history.rst](runs/history.rst).
