@@ -52,7 +52,7 @@
       "+test=resets",
       "+test=control",
       "+test=hazards",
-      "+test=reserved_hit,starvation",
+      "+test=reserved_hit,reserved_ways,starvation",
       "+test=pass_counts,control_reset_valids"
     ]
   },

@@ -36,6 +36,8 @@ module tl1_admit (
   input  logic [15:0]   wb_texel_done,
   input  logic [3:0]    wb_line_alloc,
   input  logic          enter_valid,
+  input  logic          reserve_hold,
+  input  logic [1:0]    reserve_port,
   output logic          admit_idle
 );
 
@@ -151,6 +153,8 @@ module tl1_admit (
   end
 
   // replay candidates
+  // While the tag stage holds for the reservation's holder, no quad is taken
+  // and only the holder's quad is retried.
   logic [PORTS-1:0] replay_request;
   logic [3:0]       replay_choice;
   logic             starved;
@@ -165,6 +169,9 @@ module tl1_admit (
         replay_request[r] = 1'b0;
       end
       if (replay_planned && replay_port == 2'(r)) begin
+        replay_request[r] = 1'b0;
+      end
+      if (reserve_hold && reserve_port != 2'(r)) begin
         replay_request[r] = 1'b0;
       end
     end
@@ -212,7 +219,7 @@ module tl1_admit (
           end
           candidate[p] = req_valid[p] && port_enable[p] && next_count != 2'd3 && !next_replaying[s][p];
         end
-        give = accept_enable && !tag_bubble_req && select_open && slot_open && |candidate;
+        give = accept_enable && !reserve_hold && !tag_bubble_req && select_open && slot_open && |candidate;
         plan[c][s] = replay_open && (!give || starved);
         offer[c][s] = '0;
         if (give && !plan[c][s]) begin

@@ -27,6 +27,7 @@ module tl1_slot_table (
   output logic [7:0]     slot_valid,
   output logic [31:0]    slot_line_valid,
   output logic [287:0]   slot_line_slot,
+  output logic [7:0]     slot_eligible,
   output logic [3:0]     slot_free_count,
 
   // partitions
@@ -253,6 +254,7 @@ module tl1_slot_table (
 
     assign ready[b] = valid[b] & ~|wait_mask[b];
     assign eligible[b] = ready[b] & ~|port_older[b];
+    assign slot_eligible[b] = eligible[b];
     assign uses_bank[b] = bank_use[b][3:0] | bank_use[b][7:4] | bank_use[b][11:8] | bank_use[b][15:12];
   end
 

@@ -17,6 +17,8 @@ module tl1_tag_stage (
   output logic [1:0]    cmp_port,
   output logic [11:0]   cmp_entry,
   output logic          cmp_defer,
+  output logic          reserve_hold,
+  output logic [1:0]    reserve_port,
   output logic          wb_valid,
   output logic [11:0]   wb_entry,
   output logic [3:0]    wb_line_done,
@@ -44,6 +46,7 @@ module tl1_tag_stage (
   input  logic [7:0]    slot_valid,
   input  logic [31:0]   slot_line_valid,
   input  logic [287:0]  slot_line_slot,
+  input  logic [7:0]    slot_eligible,
   output logic          enter_valid,
   output logic [1:0]    enter_port,
   output logic          enter_last,
@@ -418,6 +421,7 @@ module tl1_tag_stage (
   logic [3:0][1:0]       hit_way;
   logic [3:0][1:0]       external_ref;
   logic [3:0][1:0][15:0] hit_wait;
+  logic [3:0][1:0]       fill_open;
   logic [3:0]            victim_bit;
 
   always_comb begin
@@ -468,6 +472,7 @@ module tl1_tag_stage (
 
         entry_live = cmp_mt_match[l][w] && !wait_clear_last[cmp_mt_index[l][w]];
         hit_wait[l][w] = ({16{entry_live}} & (16'b1 << cmp_mt_index[l][w])) | recent_wait;
+        fill_open[l][w] = entry_live || recent_match;
 
         enter_ref = 1'b0;
         for (int n = 0; n < 4; n++) begin
@@ -521,23 +526,45 @@ module tl1_tag_stage (
 
   assign older_cached = port_cached[cmp_port] != '0;
 
+  // a quad that the latency limit can cover, as far as compare sees it
+  // No older quad of its port is in the cache and no earlier pass of it took
+  // a slot, so its slot is the oldest of its port; every line hits a way
+  // whose fill has been written, so the slot is ready as it enters; its lines
+  // need one lookup in each tag bank and its texels one row of each bank.
+  logic [3:0] clean_hit;
+  logic       multi_lookup;
+  logic       texel_blocked;
+  logic       exempt;
+
+  always_comb begin
+    multi_lookup = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      clean_hit[l] = (hit_way[l][0] && !fill_open[l][0]) || (hit_way[l][1] && !fill_open[l][1]);
+      for (int m = l + 1; m < 4; m++) begin
+        if (active[l] && active[m] && cmp_addr[l][1:0] == cmp_addr[m][1:0] && cmp_addr[l][7:2] != cmp_addr[m][7:2]) begin
+          multi_lookup = 1'b1;
+        end
+      end
+    end
+    exempt = !older_cached && cmp_old_line_done == '0 && !multi_lookup && !texel_blocked
+             && (unique_line & ~clean_hit) == '0;
+  end
+
   // reservation for a deferred line
   // One port at a time holds it, for the line that its head quad could not
   // resolve. A line of another port's quad in that line's set may then not
-  // allocate, and may not hit either while an older quad of its port is in
-  // the cache. Once the holder has also lacked a miss table entry, no line of
-  // another port allocates. The ways and entries released thus reach the
-  // holder, while a quad with no older quad of its port in the cache still
-  // hits.
+  // allocate, and it hits only when its quad is one that the latency limit
+  // can cover; such a quad is served in one pass and its slot is ready and
+  // the oldest of its port as it enters, so it keeps the set's ways only
+  // until its grant. Once the holder has also lacked a miss table entry, no
+  // line of another port allocates.
   logic [3:0]      starving;
   logic [3:0][7:0] starve_place;
   logic [3:0]      starve_entry;
   logic            reserve_valid;
-  logic [1:0]      reserve_port;
   logic [7:0]      reserve_place;
   logic            reserve_entry;
   logic [3:0]      reserved_set;
-  logic [3:0]      blocked;
   logic            alloc_blocked;
   logic [3:0]      open_line;
 
@@ -546,10 +573,9 @@ module tl1_tag_stage (
     reserve_entry = starve_entry[reserve_port];
     for (int l = 0; l < 4; l++) begin
       reserved_set[l] = reserve_valid && cmp_port != reserve_port && cmp_addr[l][7:0] == reserve_place;
-      blocked[l] = reserved_set[l] && older_cached;
     end
     alloc_blocked = reserve_valid && reserve_entry && cmp_port != reserve_port;
-    open_line = unique_line & ~blocked;
+    open_line = unique_line & ~reserved_set;
   end
 
   // victim and miss table entry of each line
@@ -578,8 +604,8 @@ module tl1_tag_stage (
     logic       before_two;
     logic       before_three;
     for (int l = 0; l < 4; l++) begin
-      hit_line[l] = open_line[l] && (hit_way[l][0] || hit_way[l][1]);
-      miss_line[l] = open_line[l] && !reserved_set[l] && !hit_way[l][0] && !hit_way[l][1];
+      hit_line[l] = (open_line[l] && (hit_way[l][0] || hit_way[l][1])) || (unique_line[l] && reserved_set[l] && exempt);
+      miss_line[l] = open_line[l] && !hit_way[l][0] && !hit_way[l][1];
     end
 
     for (int l = 0; l < 4; l++) begin
@@ -687,7 +713,6 @@ module tl1_tag_stage (
 
   // with every line resolved a texel is left over only by a bank conflict, which is
   // known early, so a deferral then follows from the lines alone
-  logic texel_blocked;
 
   always_comb begin
     logic [3:0] taken_here;
@@ -1041,12 +1066,17 @@ module tl1_tag_stage (
   end
 
   // progress of the reserved line
-  // A way of the reserved set is free when no slot, miss table entry or
-  // enter register names it. From then on, with a free entry where the holder
-  // lacked one and a free slot, the holder's next pass must resolve the line.
+  // A way of the reserved set is held for long by a miss table entry, by a
+  // slot that is not eligible (it waits for a fill or for an older slot of
+  // its port) or by the enter register with a wait. Other ports cannot make
+  // such holders there: their lines do not allocate in the set, and their
+  // quads that hit in it enter ready and as the oldest slot of their port.
+  // A way held by none of these is free, or held only until grants that
+  // the arbiter makes in order of age.
   localparam int RESERVE_LIMIT = 64;
 
-  logic [1:0] reserve_way_held;
+  logic [1:0] reserve_way_long;
+  logic       reserve_short;
   logic [6:0] reserve_wait;
   logic       reserve_open;
 
@@ -1054,28 +1084,42 @@ module tl1_tag_stage (
     logic [8:0] line_slot;
     for (int w = 0; w < 2; w++) begin
       line_slot = {reserve_place[1:0], reserve_place[7:2], 1'(w)};
-      reserve_way_held[w] = 1'b0;
+      reserve_way_long[w] = 1'b0;
       for (int a = 0; a < 8; a++) begin
         for (int n = 0; n < 4; n++) begin
-          if (slot_valid[a] && slot_line_valid[a*4+n] && slot_line_slot[(a*4+n)*9 +: 9] == line_slot) begin
-            reserve_way_held[w] = 1'b1;
+          if (slot_valid[a] && !slot_eligible[a] && slot_line_valid[a*4+n] && slot_line_slot[(a*4+n)*9 +: 9] == line_slot) begin
+            reserve_way_long[w] = 1'b1;
           end
         end
       end
       for (int e = 0; e < 16; e++) begin
         if (mt_valid[e] && mt_line_slot[e*9 +: 9] == line_slot) begin
-          reserve_way_held[w] = 1'b1;
+          reserve_way_long[w] = 1'b1;
         end
       end
       for (int n = 0; n < 4; n++) begin
-        if (enter_valid && enter_line_valid[n] && enter_line_slot[n*9 +: 9] == line_slot) begin
-          reserve_way_held[w] = 1'b1;
+        if (enter_valid && enter_wait != '0 && enter_line_valid[n] && enter_line_slot[n*9 +: 9] == line_slot) begin
+          reserve_way_long[w] = 1'b1;
         end
       end
     end
-    reserve_open = reserve_valid && reserve_way_held != 2'b11 && (!reserve_entry || mt_free_count != '0)
+    reserve_short = reserve_way_long != 2'b11;
+    reserve_open = reserve_valid && reserve_short && (!reserve_entry || mt_free_count != '0)
                    && slot_valid != 8'hff
                    && !(cmp_valid && cmp_port == reserve_port && !(lacking != '0 && lacking_place == reserve_place));
+  end
+
+  // hold for the holder
+  // When the holder's pass finds no free way in the reserved set while a way
+  // is held only until grants, admission takes no quad and retries no quad
+  // of another port until the holder's next pass, so those grants free the
+  // way and nothing new takes it first.
+  always_ff @(posedge clk) begin
+    if (rst || !reserve_valid) begin
+      reserve_hold <= 1'b0;
+    end else if (cmp_valid && cmp_port == reserve_port) begin
+      reserve_hold <= lacking != '0 && lacking_place == reserve_place && !lacking_entry && reserve_short;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1096,7 +1140,7 @@ module tl1_tag_stage (
   end
 
   reserve_progress: assert property (@(posedge clk) !checks_on || rst || reserve_wait < 7'(RESERVE_LIMIT))
-    else $error("reserved line of port %0d still unresolved %0d cycles after a way was free", reserve_port, reserve_wait);
+    else $error("reserved line of port %0d still unresolved %0d cycles after a way was held only until grants", reserve_port, reserve_wait);
   start_on_free_select: assert property (@(posedge clk) !checks_on || rst || !start_valid || last_round)
     else $error("quad started while select still has lookups");
   tag_clear_idle: assert property (@(posedge clk) !checks_on || rst || !tag_clear_valid || !sel_busy && !cmp_valid)

@@ -199,6 +199,8 @@ module tl1_top #(
   logic [3:0]   wb_line_alloc;
   logic         enter_valid;
   logic         admit_idle;
+  logic         reserve_hold;
+  logic [1:0]   reserve_port;
 
   tl1_admit u_admit (
     .clk             (clk),
@@ -232,6 +234,8 @@ module tl1_top #(
     .wb_texel_done   (wb_texel_done),
     .wb_line_alloc   (wb_line_alloc),
     .enter_valid     (enter_valid),
+    .reserve_hold    (reserve_hold),
+    .reserve_port    (reserve_port),
     .admit_idle      (admit_idle)
   );
 
@@ -254,6 +258,7 @@ module tl1_top #(
   logic [127:0] alloc_line_addr;
   logic [31:0]  slot_line_valid;
   logic [287:0] slot_line_slot;
+  logic [7:0]   slot_eligible;
   logic [1:0]   enter_port;
   logic         enter_last;
   logic [15:0]  enter_wait;
@@ -278,6 +283,8 @@ module tl1_top #(
     .cmp_port         (cmp_port),
     .cmp_entry        (cmp_entry),
     .cmp_defer        (cmp_defer),
+    .reserve_hold     (reserve_hold),
+    .reserve_port     (reserve_port),
     .wb_valid         (wb_valid),
     .wb_entry         (wb_entry),
     .wb_line_done     (wb_line_done),
@@ -301,6 +308,7 @@ module tl1_top #(
     .slot_valid       (slot_valid),
     .slot_line_valid  (slot_line_valid),
     .slot_line_slot   (slot_line_slot),
+    .slot_eligible    (slot_eligible),
     .enter_valid      (enter_valid),
     .enter_port       (enter_port),
     .enter_last       (enter_last),
@@ -402,6 +410,7 @@ module tl1_top #(
     .slot_valid       (slot_valid),
     .slot_line_valid  (slot_line_valid),
     .slot_line_slot   (slot_line_slot),
+    .slot_eligible    (slot_eligible),
     .slot_free_count  (slot_free_count),
     .mirror_wr_valid  (mirror_wr_valid),
     .mirror_wr_slot   (mirror_wr_slot),
