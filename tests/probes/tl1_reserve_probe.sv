@@ -1,9 +1,10 @@
 // Probe of the tag stage's reservation, simulated as a second top beside the
 // testbench (make probe-reserve). It reads the counter of the assertion
 // reserve_progress and prints the longest run of cycles in which the
-// reserved line stayed unresolved although a way of its set, a slot and,
-// where needed, a miss table entry were free, and the longest time that one
-// port held the reservation. It is not part of sign-off's bench, which may
+// reserved line stayed unresolved although a way of its set was held only
+// until grants (by no miss table entry, no slot that was not eligible and no
+// enter register with a wait) while a slot and, where needed, a miss table
+// entry were free, and the longest time that one port held the reservation. It is not part of sign-off's bench, which may
 // not reach inside the design.
 module tl1_reserve_probe;
   int unsigned longest_wait = 0;
@@ -26,6 +27,6 @@ module tl1_reserve_probe;
   end
 
   final
-    $display("PROBE reservations %0d, longest held %0d cycles, longest wait with a way free %0d cycles",
+    $display("PROBE reservations %0d, longest held %0d cycles, longest wait with a way held only until grants %0d cycles",
              reservations, longest_hold, longest_wait);
 endmodule
