@@ -869,3 +869,56 @@ and passes on the mended RTL.
      - Bench run ``reserved_hit,starvation`` (six cases of ports, banks,
        sets, offsets and texel halves, each with the hit's latency and
        port 3's bound), the assertion ``reserve_progress`` in every run.
+
+Function fault of release 1.4
+-----------------------------
+
+The exemption of DR59 let other ports keep the reserved set's ways in use.
+The mend changes the tag stage, admission, the slot table's outputs and
+the top's wiring, so the top is laid out again from its RTL. The row's
+bench test fails on release 1.4's RTL and passes on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR60
+     - X = ``0x104``, Y = ``0x204`` and Z = ``0x304`` of tag bank 0, set 1,
+       fills 60 cycles after their misses. Ports 1 and 2, from cycles 0 and
+       40, each offer a quad of X, Y and a new line of tag bank 1, the next
+       one after the last is presented; port 3 offers Z from cycle 150 and
+       takes the reservation. Each of those quads finds no older quad of
+       its port in the cache, so X and Y hit in the reserved set while the
+       third line allocates, and its slot keeps both ways referenced until
+       that fill is written; the two ports' slots overlap, no way is ever
+       free and the 64-cycle bound never starts. Port 3's quad was not
+       presented in 3,000 cycles while ports 1 and 2 had 39 and 38 quads
+       presented. Quads that each hit X and Y and are offered every eight
+       cycles by two or three ports (the open case of release 1.4's
+       record) can also keep the holder out once the exemption is
+       narrowed, since its retries come every eight cycles too.
+     - serious
+     - A line of another port hits in the reserved set only when its quad
+       is exempt: no older quad of its port in the cache, no earlier pass,
+       every line a hit on a way whose fill is not outstanding, one lookup
+       in each tag bank, one row of each bank. Its slot enters ready and
+       oldest of its port, and keeps the ways only until its grant. When
+       the holder's pass finds no way while one way is held only by such
+       slots (by no miss table entry, no slot that is not eligible, no
+       enter register with a wait), ``reserve_hold`` keeps admission from
+       taking quads and from retrying other ports until the holder's next
+       pass. The assertion ``reserve_progress`` counts from a way held only
+       until grants.
+     - Bench run ``reserved_hit,reserved_ways,starvation``:
+       ``reserved_ways`` has the case above, two more with other sets,
+       ports and tag banks of the third line, and three with ports keeping
+       hits of X and Y in the cache (after each presentation, and every
+       eight cycles with and without a port hitting another set). On
+       release 1.4's RTL the first three and the last two failed; with the
+       hold tied off the last two failed and ``reserve_progress`` fired.
+       ``make probe-reserve-sweep`` (400 drawn cases, outside sign-off).

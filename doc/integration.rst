@@ -250,6 +250,24 @@ parasitics. A view that does not read or link, or a slack more than 5 ps
 apart, fails ``make handoff``. ``make handoff-bad`` reads the slow corner's
 view against the fast corner's block and must fail.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 changes the block's function in one place (*Texture L1 cache
+interface*, Where requests meet): while one port holds the reservation of a
+deferred line, a quad of another port hits in the reserved set only when it
+is served in one pass with every line a hit on a written fill and no older
+quad of its port in the cache, which includes every quad under the latency
+limit; and when the holder is retried and finds its set's ways held only by
+slots about to be granted, ``req_ready`` stays low for every port until the
+holder's next retry, a few cycles. The reserved line then gets a way
+within a bound that other ports' traffic cannot postpone. No port or
+register changes, and the rule for ``req_ready`` gains that one case. The
+top is laid out again from its RTL, with the same outline, pins, grid and
+partition, so every view of the top is new and the partition's are
+release 1.2's. For the chip, the port slacks and clock insertion of the
+timing models are those of the new layout (tables above).
+
 Changes in release 1.4
 ----------------------
 

@@ -78,8 +78,9 @@ in round-robin order after the port that last received it. A port that is
 the only valid one therefore receives it in every cycle in which the block
 can take a quad. The block takes no quad during a core reset and the tag
 clear after it, during an invalidate, from a port whose queue is full or
-whose earlier quad is being retried, or while no slot is free counting the
-quads already in the tag stage. Extra select cycles of a quad that needs
+whose earlier quad is being retried, while no slot is free counting the
+quads already in the tag stage, or while the holder of a reservation is
+retried ahead of the other ports (Where requests meet). Extra select cycles of a quad that needs
 more than one lookup in a tag bank, a retried quad and a delayed tag write
 also take cycles in which no port receives ``req_ready``. A bit of
 ``req_ready`` can be high while the port's ``req_valid`` is low, and no
@@ -477,15 +478,26 @@ Where requests meet
      - One port at a time, in round-robin order among the ports whose last
        pass left a line deferred, holds a reservation for its first
        deferred line. Lines of other ports' quads in that line's set are
-       then deferred as well, except that a line that hits is served when
-       its quad finds no older quad of its port in the cache, so a quad
-       that the latency limit covers is served as without the
-       reservation. Once the holder has lacked a miss table entry, every
-       miss of another port is deferred. The reserved line is
-       resolved no later than 64 cycles after a way of its set is held by
-       no slot, outstanding miss or quad in the enter stage while a slot is
-       free and, where it lacked an entry, an entry is free. The
-       reservation then passes on.
+       then deferred as well, except that they hit when their quad finds
+       no older quad of its port in the cache, has taken no slot in an
+       earlier pass, hits every valid line on a fill that has been
+       completely written, needs at most one lookup in each tag bank and
+       needs one row of each bank. Such a quad, which includes every quad
+       that the latency limit covers, is served as without the
+       reservation and holds the set's ways only until its slot is
+       granted. Once the holder has lacked a miss table entry, every miss
+       of another port is deferred. If the holder is retried and finds no
+       free way while a way of its set is held by no outstanding miss and
+       only by slots ready to be granted, the block takes no quad and
+       retries no quad of another port until the holder's next retry. The
+       reserved line is resolved no later than 64 cycles after a way of its
+       set is held by no outstanding miss, and by no slot or quad in the
+       enter stage that waits for a fill or for an older quad of its port,
+       while a slot is free and, where it lacked an entry, an entry is
+       free. Other ports cannot keep this from arising: their lines in the
+       set allocate nothing, and their quads that hit there wait neither
+       for a fill nor for an older quad of their port. The reservation
+       then passes on.
    * - A fill write and a read need the same bank in one cycle.
      - The fill write goes first and the read is retried in the next cycle,
        counting one replay. A slot that has lost once to a fill write does

@@ -207,16 +207,27 @@ done:
    holder's first unresolved line in its latest pass, and whether any of
    its passes since it began to starve lacked an entry. In a quad of
    another port, a line of that set allocates no entry and, when the
-   holder lacked an entry, no line allocates. A line of that set may still
-   hit when no older quad of its port is in the cache (the port's count of
-   quads that have left compare and are not yet presented is zero); while
-   one is, the line is treated as unresolved before step 2 (no hit, no
-   allocation). Those lines are deferred, so the ways and entries that are
-   released reach the holder's next pass, while a quad under the latency
-   limit, which finds no older quad of its port in the cache, hits as it
-   would without the reservation. An assertion requires the
-   holder to resolve its line within 64 cycles after a way of its set is
-   named by no slot, miss table entry or enter register while a slot and,
+   holder lacked an entry, no line allocates. A line of that set hits only
+   when its quad is exempt: no older quad of its port is in the cache (the
+   port's count of quads that have left compare and are not yet presented
+   is zero), none of its lines is done from an earlier pass, every active
+   line hits a way whose fill is not outstanding (no live miss table entry
+   and no allocation in the cycle before names it), its active lines need
+   one lookup in each tag bank, and its texels need one row of each bank.
+   Otherwise the line is unresolved (no hit, no allocation) and the quad is
+   deferred. An exempt quad is resolved in one pass, and its slot enters
+   ready and as the oldest of its port, so it is eligible at once and
+   holds the set's ways only until its grant; every quad under the latency
+   limit is exempt. A way of the reserved set is held long when a valid
+   miss table entry, an occupied slot that is not eligible (the slot
+   table's eligibility vector) or the enter register with a non-zero wait
+   mask names it. When the holder's pass leaves its reserved line without
+   a way and with no entry lacking, while one way is not held long, the
+   tag stage sets ``reserve_hold`` until the holder's next pass: admission
+   then gives ``req_ready`` to no port and retries only the holder's quad,
+   so the grants free the way before any new quad of another port can
+   take it. An assertion requires the holder to resolve its line within
+   64 cycles after a way of its set is not held long while a slot and,
    where needed, an entry are free.
 6. Texels: a valid texel whose line is not valid is done and returns zero.
    A texel of a resolved line is taken, in pixel order per partition, unless

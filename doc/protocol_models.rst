@@ -105,8 +105,10 @@ Left out of the pipeline model are the quads with no valid line, the quads
 that need more lines of a set than there are ways, quads that need more than
 one lookup in a tag bank, invalidate, resets, port enables, the counters, and
 the reservation of a deferred line with its deferral of other ports' lines
-in the reserved set. The bench runs ``reserved_hit,starvation`` and the
-assertion ``reserve_progress`` cover the reservation instead.
+in the reserved set and its admission hold. The reservation is exercised
+instead by the bench run ``reserved_hit,reserved_ways,starvation`` and
+checked by the assertion ``reserve_progress``, neither of which explores
+every state as the models do.
 The limit of two quads requested or outstanding means that no port fills its
 ingress queue, so the queue's depth of three is not checked. At this size a
 tag write always finds a cycle without a select read before the last beat

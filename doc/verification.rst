@@ -108,7 +108,18 @@ plusargs                         content
                                  cycles. Six cases: ports 1 and 2, tag banks 0 to 3, sets 1, 9,
                                  20, 37 and 63, offsets of 21 to 25 cycles, and the streaming
                                  quads without texels or with texels in the other half of their
-                                 lines. One bench run with the next test.
+                                 lines. One bench run with the next two tests.
+``reserved_ways``                X and Y of one set are resident and fills take 60 cycles. Two
+                                 ports keep offering quads of X, Y and a new line of another tag
+                                 bank, each after the last is presented, and a third port asks
+                                 for a line Z of the set and holds the reservation (DR60): three
+                                 cases of sets, ports and tag banks. Then ports keep quads of X
+                                 and Y alone in the cache: three ports each after the last is
+                                 presented, three ports every eight cycles, and two ports every
+                                 eight cycles beside a port hitting another set in every cycle.
+                                 The holder's quad must be presented within 364 cycles while the
+                                 others still offer. The cache is invalidated first. One bench
+                                 run with the tests before and after it.
 ``starvation``                   Port 0, and then ports 0 to 2 together, offer hits on two lines
                                  of one set in turn for 3,000 cycles, while port 3 offers one
                                  quad on a third line of that set (DR56); then ports 0 to 2 keep
@@ -288,12 +299,19 @@ no quad qualifies fails.
 
 The reservation's wait (*Texture L1 cache interface*, Where requests meet)
 is checked in every run by the assertion ``reserve_progress`` inside the
-RTL. Its length is measured by ``make probe-reserve``, outside sign-off and
-CI: every bench run of the design file again, with
+RTL: 64 cycles at most from a way of the reserved set held only until
+grants, while a slot and, where needed, an entry are free. With the
+admission hold tied off in a copy of the RTL (not committed), it fired in
+the two cases of hits every eight cycles of ``reserved_ways``. Its length
+is measured by ``make probe-reserve``, outside sign-off and CI: every
+bench run of the design file again, with
 ``tests/probes/tl1_reserve_probe.sv`` as a second top that reads the
-assertion's counter and prints the longest wait with a way free and the
-longest reservation. A run that lacks the probe's line or the bench's pass,
-or logs an error, fails it.
+assertion's counter and prints the longest wait and the longest
+reservation. ``make probe-reserve-sweep`` does the same over cases of
+``+test=reserved_ways_one`` drawn by ``scripts/probe_sweep.py`` (400 with
+seed 1 unless told) and also gives the holder's longest accept-to-present
+time. A run that lacks the probe's line or the bench's pass, or logs an
+error, fails either; with the hold tied off, 8 of the 400 cases failed.
 
 Saturation testbench
 --------------------
