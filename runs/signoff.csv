@@ -21,19 +21,19 @@ tl1_top,bench_hit_quads_per_cycle,1
 tl1_top,bench_peak_quads_per_cycle,4
 tl1_top,bench_window_end_ns,4932.8
 tl1_top,bench_window_start_ns,164.4
-tl1_top,cell_area_um2,8383.25
+tl1_top,cell_area_um2,8656.57
 tl1_top,core_area_um2,247673
 tl1_top,die_area_um2,247748
 tl1_top,excepted_endpoints,7
 tl1_top,exceptions,3
-tl1_top,hold_slack_ns,0.009328
+tl1_top,hold_slack_ns,0.015447
 tl1_top,max_delays_ns,1
 tl1_top,period_ns,1.111
-tl1_top,power_mw,59.2375
-tl1_top,setup_slack_ns,0.03475
-tl1_top,synth_cells,38930
-tl1_top,timed_endpoints,57208
-tl1_top,wire_length_um,823835
+tl1_top,power_mw,59.2197
+tl1_top,setup_slack_ns,0.031139
+tl1_top,synth_cells,39789
+tl1_top,timed_endpoints,57213
+tl1_top,wire_length_um,839593
 tl1_top_eco1,bench_hit_latency_cycles,10
 tl1_top_eco1,bench_hit_quads_per_cycle,1
 tl1_top_eco1,bench_peak_quads_per_cycle,4
