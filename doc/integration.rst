@@ -266,7 +266,8 @@ register changes, and the rule for ``req_ready`` gains that one case. The
 top is laid out again from its RTL, with the same outline, pins, grid and
 partition, so every view of the top is new and the partition's are
 release 1.2's. For the chip, the port slacks and clock insertion of the
-timing models are those of the new layout (tables above).
+timing models are those of the new layout (tables above): ``clk``'s
+insertion in the slow view is 399 to 597 ps (452 to 602 ps in release 1.4).
 
 Changes in release 1.4
 ----------------------
