@@ -866,9 +866,11 @@ and passes on the mended RTL.
        still deferred there, so the ways still drain for the holder. An
        assertion (``port_cached_range``) checks that the count neither
        wraps nor underflows.
-     - Bench run ``reserved_hit,starvation`` (six cases of ports, banks,
-       sets, offsets and texel halves, each with the hit's latency and
-       port 3's bound), the assertion ``reserve_progress`` in every run.
+     - Bench run ``reserved_hit,reserved_ways,starvation``
+       (``reserved_hit``: seven cases of ports, banks, sets, offsets,
+       texel halves and a second line in another tag bank, each with the
+       hit's latency and port 3's bound), the assertion
+       ``reserve_progress`` in every run.
 
 Function fault of release 1.4
 -----------------------------

@@ -413,6 +413,21 @@ top        reset of ``enter_valid`` lost (all, 27)       Equivalent under the in
                                                          control) are in reset themselves, and the slot fields
                                                          and matrix entries that a load writes are written
                                                          again when a pass next enters that slot.
+top        the enter register's term in                  Not equivalent, but not told apart by any bench run.
+           ``reserve_way_long`` stuck at 0 (all, 16)     The term matters only when the holder's pass is in
+                                                         compare and the enter register holds another port's
+                                                         quad that waits for a fill and resolved a line of the
+                                                         reserved set. That quad was compared in the cycle
+                                                         before, so under the same reservation its line would
+                                                         have been deferred, or hit with no wait; the case
+                                                         arises only when the reservation begins in the cycle
+                                                         of the holder's compare. The mutant may then raise
+                                                         ``reserve_hold`` until the holder's next pass, about
+                                                         four cycles without ``req_ready``, which the
+                                                         interface's ``req_ready`` rule does not fix to the
+                                                         cycle; the way's holder is a slot that waits, so the
+                                                         next pass clears the hold. It also starts the
+                                                         assertion's count up to one cycle early.
 top        ``bank_used`` inverted for line 3 in tag      Killed by a new case in ``+test=hazards``: lines that
            bank 2 (control, 110)                         a quad does not look up name the tag bank of the one
                                                          that it does, while another port's miss waits to write
