@@ -105,11 +105,13 @@ plusargs                         content
                                  in the cache offers one hit of X or Y with one texel before Z
                                  takes a way (DR59). That hit must be presented within the
                                  latency limit of 10 cycles, and port 3's quad within 308
-                                 cycles. Seven cases: ports 1 and 2, tag banks 0 to 3, sets 1, 9,
-                                 20, 30, 37 and 63, offsets of 21 to 25 cycles, the streaming
+                                 cycles. Eight cases: ports 1 and 2, tag banks 0 to 3, sets 1, 9,
+                                 20, 30, 37, 44 and 63, offsets of 21 to 25 cycles, the streaming
                                  quads without texels or with texels in the other half of their
-                                 lines, and a hit whose quad also hits a resident line of another
-                                 tag bank and set. One bench run with the next two tests.
+                                 lines, a hit whose quad also hits a resident line of another
+                                 tag bank and set, and one whose quad has a line in each tag bank,
+                                 each in a set of its own, with the reserved line last. One bench
+                                 run with the next two tests.
 ``reserved_ways``                X and Y of one set are resident and fills take 60 cycles. Two
                                  ports keep offering quads of X, Y and a new line of another tag
                                  bank, each after the last is presented, and a third port asks
