@@ -376,11 +376,18 @@ Surviving mutants
 
 Sign-off draws 30 mutants over all modules and 20 in control logic at each
 level (``signoff run ... --only mutants``). The survivors of the function
-runs on the RTL of the fill beat gate are listed below with their answer.
-Four of them change no output of ``tl1_top`` for any input sequence that
-the interface allows, for the reasons given, and are taken as equivalent.
-With the new case in the bench, the function runs of both levels catch 29 of
-30 and 19 of 20 in the partition and 28 of 30 and 20 of 20 at the top.
+runs on the RTL of the fill beat gate are listed below with their answer;
+the numbers in brackets are those of the draw in which each was first
+listed (release 1.5's draw numbers the top's two older survivors 28 and
+30). Four of them change no output of ``tl1_top`` for any input sequence
+that the interface allows, for the reasons given, and are taken as
+equivalent; the fifth, release 1.5's, is not equivalent but no bench run
+tells it apart. The partition catches 29 of 30 and 19 of 20. At the top,
+release 1.5's draw left 26 of 30 caught in sign-off run 91; its fourth
+survivor (the tag-bank comparison of the one-lookup condition for lines 2
+and 3, inverted) gets the eighth case of ``reserved_hit``, and the mutant
+check with that case, run 92, caught 27 of 30 and 20 of 20, leaving the
+two older survivors and release 1.5's first.
 
 =========  ============================================  =====================================================
 level      mutant                                        answer

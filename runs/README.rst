@@ -126,6 +126,16 @@ run                             stage reached     WNS        TNS        hold    
 `release_1_4`_ 84               routed, repaired  +29.2 ps   0          +15.7 ps  not read  4,104  not read     bb4d72a
 `release_1_4`_ 85               signed off        +34.8 ps   0          +9.3 ps   not read  0      132,668 um2  bb4d72a
 `release_1_4`_ 86               release bars      +34.8 ps   0          +9.3 ps   not read  0      132,668 um2  bb4d72a
+`release_1_5`_ 51               routed, repaired  +16.3 ps   0          +11.1 ps  521       0      not read     fdc0991
+`release_1_5`_ 52               signed off        +18.3 ps   0          +10.9 ps  521       0      13,957 um2   fdc0991
+`release_1_5`_ 53               release bars      +18.3 ps   0          +10.9 ps  521       0      13,957 um2   fdc0991
+`release_1_5`_ 87               routed, repaired  +21.8 ps   0          +15.8 ps  not read  4,104  not read     6db732a
+`release_1_5`_ 88               sign-off, failed  +31.1 ps   0          +15.4 ps  not read  0      132,941 um2  6db732a
+`release_1_5`_ 89               routed, repaired  +21.8 ps   0          +15.8 ps  not read  4,104  not read     6db732a
+`release_1_5`_ 90               signed off        +31.1 ps   0          +15.4 ps  not read  0      132,941 um2  6db732a
+`release_1_5`_ 91               release bars      +31.1 ps   0          +15.4 ps  not read  0      132,941 um2  6db732a
+`release_1_5`_ 92               function checks   \-         \-         \-        \-        \-     \-           6db732a
+`release_1_5`_ 93               function checks   \-         \-         \-        \-        \-     \-           6db732a
 ==============================  ================  =========  =========  ========  ========  =====  ===========  =======
 
 Rows that share a record are numbered by run. For runs that reached the
@@ -137,7 +147,7 @@ gives the router's markers. Every router marker of the top lies at a return pin
 on the notch's edges (see the top's routing record). The RTL column gives
 the RTL commit that synthesis read; ``ECO`` is release 1.1's RTL with the
 counters' patch of release 1.2 (``eco/rtl.patch``), and ``351b15f`` holds
-that patch and the mends of release 1.3, and ``bb4d72a`` adds release 1.4's. Commit ``bf468ff``, at which the RTL is
+that patch and the mends of release 1.3, ``bb4d72a`` adds release 1.4's and ``6db732a`` release 1.5's. Commit ``bf468ff``, at which the RTL is
 frozen, differs from ``ae451f1`` only in holding the RTL's assertions off
 until the first reset.
 
@@ -163,6 +173,7 @@ until the first reset.
 .. _release_1_0: release_1_0.rst
 .. _release_1_3: release_1_3.rst
 .. _release_1_4: release_1_4.rst
+.. _release_1_5: release_1_5.rst
 .. _top_11_padding: top_11_padding.rst
 .. _top_12_tree: top_12_tree.rst
 .. _release_1_1_candidate: release_1_1_candidate.rst

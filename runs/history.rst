@@ -478,7 +478,9 @@ commit with the protocol models' document) passed all seven in 393 s,
 beside the release build's top sign-off, and one of ``e15edf9`` (release
 1.4 with its records) in 331 s on an otherwise idle machine. A clean
 clone of ``5b03b6f`` (the testbench's acceptance wait made one task, logs
-of every bench run unchanged) passed all seven in 374 s.
+of every bench run unchanged) passed all seven in 374 s. A clean clone of
+``0b1fafb`` (release 1.5's build commit) passed all seven in 947 s, beside
+the release build's top sign-off and the partition's release run.
 
 .. _release_1_0: release_1_0.rst
 .. _release_1_1: release_1_1.rst
