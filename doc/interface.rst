@@ -80,9 +80,10 @@ can take a quad. The block takes no quad during a core reset and the tag
 clear after it, during an invalidate, from a port whose queue is full or
 whose earlier quad is being retried, while no slot is free counting the
 quads already in the tag stage, or while the holder of a reservation is
-retried ahead of the other ports (Where requests meet). Extra select cycles of a quad that needs
-more than one lookup in a tag bank, a retried quad and a delayed tag write
-also take cycles in which no port receives ``req_ready``. A bit of
+retried ahead of the other ports (Where requests meet). Extra select
+cycles of a quad that needs more than one lookup in a tag bank, a retried
+quad and a delayed tag write also take cycles in which no port receives
+``req_ready``. A bit of
 ``req_ready`` can be high while the port's ``req_valid`` is low, and no
 transfer happens then.
 
@@ -482,8 +483,8 @@ Where requests meet
        no older quad of its port in the cache, has taken no slot in an
        earlier pass, hits every valid line on a fill that has been
        completely written, needs at most one lookup in each tag bank and
-       needs one row of each bank. Such a quad, which includes every quad
-       that the latency limit covers, is served as without the
+       needs one row of each bank. Every quad that the latency limit
+       covers is such a quad. Such a quad is served as without the
        reservation and holds the set's ways only until its slot is
        granted. Once the holder has lacked a miss table entry, every miss
        of another port is deferred. If the holder is retried and finds no

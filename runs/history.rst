@@ -480,7 +480,8 @@ beside the release build's top sign-off, and one of ``e15edf9`` (release
 clone of ``5b03b6f`` (the testbench's acceptance wait made one task, logs
 of every bench run unchanged) passed all seven in 374 s. A clean clone of
 ``0b1fafb`` (release 1.5's build commit) passed all seven in 947 s, beside
-the release build's top sign-off and the partition's release run.
+the release build's top sign-off and the partition's release run, and one
+of ``4f114b9`` (release 1.5 with its records) in 932 s.
 
 .. _release_1_0: release_1_0.rst
 .. _release_1_1: release_1_1.rst

@@ -1,8 +1,9 @@
-Release 1.5: a reserved line that other ports' quads kept from a way, and a new layout of the top, partition runs 51 to 53, top runs 87 to 91
-==============================================================================================================================================
+Release 1.5: a reserved line that other ports' quads kept from a way, and a new layout of the top, partition runs 51 to 53, top runs 87 to 93
+=============================================================================================================================================
 
-Release 1.5's design, flow, constraints and sign-off configuration are
-those of ``0b1fafb``, whose clean build is recorded below. Its testbench is
+Release 1.5 is commit ``4f114b9``. Its design, flow, constraints and
+sign-off configuration are those of ``0b1fafb``, whose clean build is
+recorded below. Its testbench is
 that of ``8f783bd``: ``4ac5592`` added a case to ``reserved_hit`` for a
 mutant that survived the development sign-off, and the top's release run 91
 read it; ``8f783bd`` added another for the mutant of the same condition
@@ -196,8 +197,9 @@ folder and an empty HOME, beside the locked copy, on 15 cores:
   pass with the same state counts (2,282,104 and 907,148), and all eleven
   broken variants are caught. The pipeline model holds neither the
   reservation nor its hold.
-* CI dry run: a clean clone of ``0b1fafb`` passed its seven steps in 947 s,
-  beside the release build's top sign-off and the partition's release run.
+* CI dry runs: a clean clone of ``0b1fafb`` passed its seven steps in 947 s,
+  beside the release build's top sign-off and the partition's release run;
+  one of ``4f114b9`` (release 1.5 with these records) in 932 s.
 
 Lines from the sign-off reports. Development sign-off run 88::
 
@@ -221,7 +223,7 @@ The release 1.4 figures are those of its release build (top runs 84 and
 ===================================================  ======================  ======================
 figure                                               release 1.4             release 1.5
 ===================================================  ======================  ======================
-issue case: holder's quad, accept to present         not in 3,000 cycles     115 cycles
+case of DR60: holder's quad, accept to present       not in 3,000 cycles     115 cycles
 ``reserved_ways`` cases, holder's quad               5 of 6 not presented    75 to 143 cycles
 hit into a reserved set, accept to present           9 cycles                9 cycles
 port 3 in starvation: one, three ports, full table   24, 36, 64 cycles       24, 33, 64 cycles

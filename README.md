@@ -25,13 +25,15 @@ the CI runs is in [runs/history.rst](runs/history.rst).
 
 ## Releases
 
-Release 1.5 is the commit that holds its record
-[runs/release_1_5.rst](runs/release_1_5.rst). Its design, flow,
+Release 1.5 is commit `4f114b9` (record
+[runs/release_1_5.rst](runs/release_1_5.rst)). Its design, flow,
 constraints and sign-off configuration are those of `0b1fafb`, whose clean
 build the record gives. Its testbench is that of `8f783bd`: `4ac5592`
 added a case to `reserved_hit` that the release run of the top's sign-off
-read, and `8f783bd` one more, for a mutant that survived that run. The commits between add the figures of `runs/signoff.csv` that the
-build wrote, the generated tables, the pictures and the records. It mends
+read, and `8f783bd` one more, for a mutant that survived that run. The
+other commits between add the figures of `runs/signoff.csv` that the build
+wrote, the generated tables, the pictures and the records; later commits
+change documents and records only. It mends
 one fault of release 1.4: other ports' quads that hit in a reserved set
 while missing elsewhere kept its ways in use, and the deferred line was
 never served. A line of another port in that set now hits only for a quad
@@ -177,5 +179,7 @@ command, which is the project's sign-off, OpenROAD-flow-scripts at
 CI runs `.ci/run`, which calls `make ci`. On a clean clone of `0b1fafb`
 (release 1.5's build commit) with an empty HOME it passed its seven steps
 in 947 s, beside the release build's top sign-off and the partition's
-release run. Earlier CI runs are listed in
+release run, and on a clean clone of `4f114b9` (release 1.5 with its
+records) in 932 s; the bench's new cases make its mutant runs longer.
+Earlier CI runs are listed in
 [runs/history.rst](runs/history.rst).
